@@ -17,6 +17,12 @@ if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
+# The flow's own fanout limit, so that buffering splits the wide select nets into trees. Sign-off and
+# integration judge slew and capacitance, not fanout, so this holds only in the flow's sessions.
+if {[info exists ::flow_max_fanout]} {
+  set_max_fanout $::flow_max_fanout [current_design]
+}
+
 set line_outside [at_mean_arrival line_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 

@@ -14,7 +14,11 @@ set tile_channel 5.0
 set spine_height 20.0
 set head_width 30.0
 set core_margin 1.08
-set macro_halo 1.08
+# Rows start one row pitch group above the tiles (at 83.97 um, 1.08 um over their north edge), and
+# the power grid stops 1.0 um over the tiles, so that the M5 straps reach the lowest rail of the
+# spine. At 1.08 um for both, that rail lay on the grid's edge, got no via from M5, and drew its
+# current along the rail from the channels: 3.2% of drop on VDD over tile 0 (runs/top-ir-rows.rst).
+set macro_halo 1.0
 set pin_file flow/ltssm_top.pins
 set pin_layers {north M5 east M4}
 set pin_strides {north 4 east 8}
@@ -33,6 +37,10 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.60
+# Fanout limit of the flow's buffering (constraints/ltssm_top.sdc reads it): the record arbiter's
+# select registers drive 130 mux inputs each, and one BUFx10 on 112 of them reached 336 ps of slew
+# after routing against the limit of 320 ps
+set flow_max_fanout 32
 set own_chains {2 line_clk 3 fabric_clk}
 set through_chains {0 u_tile7 1 u_tile7}
 

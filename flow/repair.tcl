@@ -23,6 +23,18 @@ proc load_parasitics {spef} {
   }
   set ::clock_tree_built 1
   setup_repair
+  derate_tile_views
+}
+
+# The tile's Liberty views carry one delay a timing arc, that of the latest path without derates, so hold at the top reads the
+# tiles' clock-to-output later than flat timing of both netlists does: 10 ps at FF on the worst
+# boundary paths of the first top (runs/top-flat-views.rst), out of arcs of about 175 ps. The top's
+# repair counts them 6% earlier than the cells' own early derate, 0.89 in place of 0.95.
+proc derate_tile_views {} {
+  global macros
+  foreach macro $macros {
+    set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == $macro" *]
+  }
 }
 
 # Print the worst slacks of each corner, list the misses, and count them

@@ -43,6 +43,12 @@ proc parasitics {level corner} {
   return ""
 }
 
+# Sign-off's extractions of both levels joined into one flat file a corner
+proc merged_parasitics {corner} {
+  global results
+  return $results/flat_$corner.spef
+}
+
 proc finish {verdict message} {
   puts "flat_timing: $verdict ($message)"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
@@ -110,29 +116,61 @@ if {$step eq "time"} {
     }
     puts "flat_timing: $tile_count tiles linked, [llength [get_cells -hierarchical *]] instances in all"
 
-    # Read each level's parasitics, the tile's once for every copy
+    # Read the parasitics. Sign-off's extractions are joined into one flat file first
+    # (scripts/merge_spef.py), since separate files leave the nets across the tile's edge, clock
+    # entries included, without their wires on one side. The placed estimate keeps one file a level.
     set unannotated none
     if {[parasitics $top $corner] ne ""} {
-      foreach instance $tiles {
-        read_spef -path $instance [parasitics $tile $corner]
+      if {$source eq "final"} {
+        read_spef [merged_parasitics $corner]
+      } else {
+        foreach instance $tiles {
+          read_spef -path $instance [parasitics $tile $corner]
+        }
+        read_spef [parasitics $top $corner]
       }
-      read_spef [parasitics $top $corner]
 
-      # Count cell outputs left without parasitics, leaving out unused ports
+      # Count cell outputs that drive a load and have no parasitics. Outputs that drive nothing
+      # (the clock tree's dummy loads, unused outputs) and ports are listed but not counted.
       set annotation $results/$mode.$corner.annotation.txt
       report_parasitic_annotation -report_unannotated > $annotation
       set file [open $annotation]
       set unannotated 0
+      set floating 0
       set section ""
       foreach line [split [read $file] "\n"] {
         if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
           continue
         }
-        if {$section eq "unannotated" && [string match */* $line]} {
+        set name [string trim $line]
+        if {$name eq ""} {
+          continue
+        }
+        if {$section eq "partially"} {
+          if {[string match " *" $line] && ![string match "  *" $line]} {
+            incr unannotated
+          }
+          continue
+        }
+        if {$section ne "unannotated" || ![string match */* $name]} {
+          continue
+        }
+        set pin [get_pins -quiet $name]
+        set loads {}
+        if {$pin ne ""} {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+          }
+        }
+        if {$pin eq "" || [llength $loads] > 0} {
           incr unannotated
+        } else {
+          incr floating
         }
       }
       close $file
+      puts "flat_timing: $floating unannotated outputs drive no load"
     }
 
     # Count port budgets from the built tree once there is one
@@ -225,6 +263,27 @@ if {$source eq "placed"} {
         openroad -threads 4 -exit -no_init [info script] > $results/prepare.$level.log 2>@1}]} {
       finish FAIL "the parasitics of $level could not be estimated, see $results/prepare.$level.log"
     }
+  }
+}
+
+# Join the two levels' extractions into one flat file a corner; a corner whose files equal an
+# earlier corner's shares its merged file
+if {$source eq "final"} {
+  set done {}
+  foreach corner $corners {
+    set key [exec sha256sum [parasitics $top $corner] [parasitics $tile $corner] | cut -c1-64]
+    if {[dict exists $done $key]} {
+      file delete [merged_parasitics $corner]
+      file link -hard [merged_parasitics $corner] [dict get $done $key]
+      puts "flat_timing: [merged_parasitics $corner] is [dict get $done $key], from the same extractions"
+      continue
+    }
+    puts "flat_timing: joining the extractions of $top and $tile at $corner"
+    if {[catch {exec python3 scripts/merge_spef.py [parasitics $top $corner] [parasitics $tile $corner] $tile [merged_parasitics $corner] 2>@1} message]} {
+      finish FAIL "the extractions could not be joined at $corner: $message"
+    }
+    puts $message
+    dict set done $key [merged_parasitics $corner]
   }
 }
 
