@@ -258,3 +258,25 @@ signoff: finish-tile finish-top
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Pin tables of the integration guide, from the pin orders and both levels' LEF views. The views
+# are not prerequisites, so that neither target runs the flow; pass TOP_LEF and TOP_DEF to read a
+# saved top instead of build/.
+TILE_LEF ?= $(TILE)/views/ltssm_tile.lef
+TOP_LEF ?= $(TOP)/views/ltssm_top.lef
+TOP_DEF ?= $(TOP)/6_final.def
+PIN_TABLE = python3 scripts/pin_table.py --tile-lef $(TILE_LEF) --top-lef $(TOP_LEF) --top-def $(TOP_DEF)
+
+.PHONY: pin-tables check-pin-tables
+pin-tables:
+	$(PIN_TABLE) --out doc/pins.rst
+
+# The committed pin tables must be the ones that the pin orders and views give
+check-pin-tables:
+	@mkdir -p $(CHECKS)/pins
+	$(PIN_TABLE) --out $(CHECKS)/pins/pins.rst
+	@if diff doc/pins.rst $(CHECKS)/pins/pins.rst > $(CHECKS)/pins/pins.diff; then \
+	  echo "check-pin-tables: doc/pins.rst matches the pin orders and views"; \
+	else \
+	  echo "check-pin-tables: doc/pins.rst differs from the pin orders and views ($(CHECKS)/pins/pins.diff)"; exit 1; \
+	fi
