@@ -258,3 +258,39 @@ signoff: finish-tile finish-top
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hand-off netlists, parasitics and constraints (flow/handoff.tcl), then a check of every view of a
+# level. HANDOFF_TILE_DIR and HANDOFF_TOP_DIR name the folder of a level's results, whose handoff/
+# receives the files, so that a copy of a finished level can stand in for build/<level>.
+HANDOFF_TILE_DIR ?= $(TILE)
+HANDOFF_TOP_DIR ?= $(TOP)
+OPENROAD_HANDOFF ?= env THREADS=2 openroad -threads 2 -exit -no_init
+HANDOFF_TILE := $(HANDOFF_TILE_DIR)/handoff/ltssm_tile.shift.sdc
+HANDOFF_TOP := $(HANDOFF_TOP_DIR)/handoff/ltssm_top.shift.sdc
+
+.PHONY: handoff-tile handoff-top check-views-tile check-views-top check-views
+
+handoff-tile: $(HANDOFF_TILE)
+handoff-top: $(HANDOFF_TOP)
+
+# The functional session writes the netlists and the parasitics, so it runs first
+define handoff
+	@mkdir -p $(1)/handoff
+	@for mode in func shift; do \
+	  echo "Writing the $$mode hand-off of $(1)/6_final.odb"; \
+	  LEVEL=$(2) LEVEL_DIR=$(1) MODE=$$mode $(call TIME,handoff-$$mode,$(1)/handoff) $(OPENROAD_HANDOFF) flow/handoff.tcl > $(1)/handoff/handoff-$$mode.log 2>&1 || { tail -20 $(1)/handoff/handoff-$$mode.log; exit 1; }; \
+	done
+endef
+
+$(HANDOFF_TILE): $(HANDOFF_TILE_DIR)/6_final.odb $(HANDOFF_TILE_DIR)/views/ltssm_tile.lef flow/handoff.tcl $(FLOW_COMMON) flow/ltssm_tile.tcl \
+		constraints/ltssm_tile.sdc constraints/ltssm_tile.func.sdc constraints/ltssm_tile.shift.sdc
+	$(call handoff,$(HANDOFF_TILE_DIR),ltssm_tile)
+$(HANDOFF_TOP): $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/views/ltssm_top.lef $(TOP_VIEWS) $(TILE)/views/ltssm_tile_TT.lib flow/handoff.tcl $(FLOW_COMMON) flow/ltssm_top.tcl \
+		$(TOP_SDC) constraints/ltssm_top.shift.sdc
+	$(call handoff,$(HANDOFF_TOP_DIR),ltssm_top)
+
+check-views-tile: $(HANDOFF_TILE) $(HANDOFF_TILE_DIR)/6_final.gds
+	python3 scripts/check_views.py ltssm_tile --dir $(HANDOFF_TILE_DIR)
+check-views-top: $(HANDOFF_TOP) $(HANDOFF_TOP_DIR)/6_final.gds
+	python3 scripts/check_views.py ltssm_top --dir $(HANDOFF_TOP_DIR)
+check-views: check-views-tile check-views-top
