@@ -130,7 +130,7 @@ route-top: $(TOP)/5_routed.odb
 repair-top: $(TOP)/5_repaired.odb
 finish-top: $(TOP)/6_final.gds
 views-top: $(TOP)/views/ltssm_top.lef
-views: views-tile views-top
+views: views-tile views-top handoff-tile handoff-top
 
 # Synthesis reads the tile's view only for its ports, so it follows the tile's port list, not its timing
 $(TOP)/synth.stamp: $(RTL_COMMON) $(RTL_TOP) rtl/tile/ltssm_tile.sv flow/synth.tcl flow/kit.tcl flow/ltssm_top.tcl FORCE | $(TILE)/views/ltssm_tile_SS.lib
@@ -254,7 +254,7 @@ signoff: finish-tile finish-top
 	@status=0; \
 	signoff run signoff/ltssm_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ltssm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check-floorplan-tile check-floorplan-top check-bumps flat-timing scan-shift fourstate check-timestamp check-scan-exceptions check-freeze check-targets; do \
+	for check in check-floorplan-tile check-floorplan-top check-bumps flat-timing scan-shift fourstate check-timestamp check-scan-exceptions check-freeze check-views check-pin-tables check-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -255,6 +255,11 @@ and east of the last tile a head of 30 um holds the register block and the outpu
 The strap pitch of 5.184 um is a whole number of M5 and M6 tracks and of sites, so a tile placed
 at a whole pitch keeps its pins on the top's tracks.
 
+The rows of the spine start 1.08 um above the tiles, and the grid's halo around the tiles is
+1.0 um, so that the M5 straps reach down to the spine's lowest rail. With the same 1.08 um for
+both, that rail lay on the grid's edge, got no via over any tile and was fed only from the
+channels, which cost 3.2% of drop on VDD above tile 0 (runs/top-ir-rows.rst).
+
 Top pins
 ~~~~~~~~
 
@@ -406,6 +411,23 @@ routes those nets again. ``build/ltssm_top/repair/`` holds the misses before and
 patched database's own extraction. Before this stage, the top's hold repair used global-route
 estimates with a 5 ps margin, and the extracted wires took that margin and more (hold -17.9 ps at
 FF on 189 endpoints at sign-off).
+
+The tile's Liberty views carry one delay a timing arc, that of the latest path through the tile
+without derates (``write_timing_model`` takes no derate). Timed through them, a hold check at the
+top that starts in a tile reads the tile's clock-to-output about 10 ps later at FF than flat
+timing of both netlists does (runs/top-flat-views.rst). The repair stage therefore counts the
+tiles' arcs with an early derate of 0.89 in place of 0.95, which leaves hold through the views
+about 1 ps more pessimistic than flat timing on the worst boundary paths. The stage repairs
+design rules, setup and hold in up to three rounds, each with a full detailed route along the
+kept guides. The flow's own fanout limit of 32 (``flow_max_fanout``, read by the top's
+constraints only in the flow's sessions) splits the arbiter's wide select nets into buffer trees
+during placement. Before it, one ``BUFx10`` drove 112 of them and its slew moved across the limit
+from one reroute to the next.
+
+Flat timing (``make flat-timing``) joins sign-off's extractions of both levels into one SPEF
+(``scripts/merge_spef.py``): each tile net that reaches a port is merged into the top net on the
+tile's pin. Read separately, the two files leave every net across the tile's edge, clock entries
+included, with only one of its halves, and the check fails on any driven net without parasitics.
 
 The tile's hold is repaired with a margin of 15 ps. With 10 ps the first routed tile met hold at
 sign-off by 8.0 ps at FF, and flat timing reads hold inside a block a few picoseconds worse than
