@@ -5,11 +5,47 @@ Coquimbo-LTSSM is delivered as one hardened block, ``ltssm_top``, that contains 
 the hardened tile ``ltssm_tile``. You place it with its north edge against the SerDes hub and the
 trace buffer controller, which abut that edge side by side, hub to the west.
 
+Outline and placement
+---------------------
+
+The block is 861.62 x 104.22 um and is placed R0. The eight tiles stand R0 in one row along its
+south edge, ``u_tile0`` at the west, at a pitch of 103.68 um with channels of 5.67 um between
+them. The spine, about 20 um tall, runs along the north edge above the tiles, and a head 30 um
+wide at the east end holds the register block and the output queue. The tile itself is
+98.01 x 81.81 um, with all its pins on its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile7``
+     - (1.104 + 103.68 k, 1.08) for tile k
+     - R0
+
+Signals use M1 to M7 at the top and M1 to M6 inside the tiles. M8 and M9 carry only power, and
+the abstract blocks M1 to M9 over the whole block.
+
+Pins
+----
+
+Lane pins sit on the north edge in the hub's lane order, lane 0 at the west, each lane's group
+directly above its tile's pins for that lane. The record pins sit on the north edge at the east
+end, over the head, so they face the trace buffer controller. ``line_clk`` and ``line_rst_n``
+enter at the middle of the north edge. The AHB-Lite port, ``fabric_clk``, ``fabric_rst_n`` and
+the test pins sit on the east edge. The orders are kept in ``flow/ltssm_top.pins`` and
+``flow/ltssm_tile.pins``, and the tables below are generated from them and the abstracts.
+
+.. include:: pins.rst
+
 Views
 -----
 
 ``make views`` writes the hand-off views of both levels under ``build/``. None of them is kept in
-the repository, because each is rebuilt from the committed sources.
+the repository, because each is rebuilt from the committed sources. ``make check-views`` checks
+every view of both levels and fails on any file that is missing or that disagrees with the pin
+order, the RTL ports or the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -17,67 +53,264 @@ the repository, because each is rebuilt from the committed sources.
    * - View
      - Tile
      - Top
-   * - layout
+   * - layout, the tile merged into the top
      - ``build/ltssm_tile/6_final.gds``
      - ``build/ltssm_top/6_final.gds``
    * - abstract
      - ``build/ltssm_tile/views/ltssm_tile.lef``
      - ``build/ltssm_top/views/ltssm_top.lef``
-   * - timing, one file per corner (SS, TT, FF)
-     - ``build/ltssm_tile/views/ltssm_tile_<corner>.lib``
-     - ``build/ltssm_top/views/ltssm_top_<corner>.lib``
-   * - netlist
-     - ``build/ltssm_tile/6_final.v``
-     - ``build/ltssm_top/6_final.v``
-   * - parasitics
-     - ``build/ltssm_tile/6_final.spef``
-     - ``build/ltssm_top/6_final.spef``
-   * - constraints
-     - ``constraints/ltssm_tile.func.sdc``, ``constraints/ltssm_tile.shift.sdc``
-     - ``constraints/ltssm_top.func.sdc``, ``constraints/ltssm_top.shift.sdc``
+   * - timing, one file per corner (SS, TT, FF), and the clock latency
+     - ``build/ltssm_tile/views/ltssm_tile_<corner>.lib``, ``.latency``
+     - ``build/ltssm_top/views/ltssm_top_<corner>.lib``, ``.latency``
+   * - netlist, without and with fill, decap and tap cells
+     - ``build/ltssm_tile/handoff/ltssm_tile.v``, ``ltssm_tile_physical.v``
+     - ``build/ltssm_top/handoff/ltssm_top.v``, ``ltssm_top_physical.v``
+   * - parasitics per corner
+     - ``build/ltssm_tile/handoff/ltssm_tile_<corner>.spef``
+     - ``build/ltssm_top/handoff/ltssm_top_<corner>.spef``
+   * - constraints per mode (func, shift)
+     - ``build/ltssm_tile/handoff/ltssm_tile.<mode>.sdc``
+     - ``build/ltssm_top/handoff/ltssm_top.<mode>.sdc``
 
-Each Liberty view is written in its own session from a constraint file without a driving cell,
-so that the port's driver is not counted into the block's arcs. Read the view that matches your
-corner only.
+Each Liberty view is written in its own session at its own corner from a constraint file without
+a driving cell, so that no port driver is counted into the block's arcs. Read the view that
+matches your corner only. The views carry the block's clock tree in their arcs, and
+``<level>_<corner>.latency`` gives the mean clock arrival at the block's registers that the port
+budgets count from. The views list VDD and VSS as plain input pins and have no
+``operating_conditions`` group. The library's nominal voltage and temperature are the kit's for
+that corner.
 
-Pins
-----
+The kit has one set of extraction rules, so the three SPEF files contain the same extraction
+under each corner's name. The SDC files are each mode's constraints as the timer resolved them on
+the final database, in plain SDC with times in ps and capacitance in fF. Their header lists every
+exception with the constraint file and line it comes from and its reason. Port delays count from
+a ``-reference_pin``, the clock pin of the register nearest the mean arrival of the port
+registers. Read these files with the netlist and the SPEF, not with the Liberty view, which already
+contains the port budgets, and put the pin names under the block's instance when you time it
+inside the chip. In shift mode OpenSTA treats the registers behind clock gates as unclocked while
+``test_mode`` is held at 1, so free ``test_mode`` to time them.
 
-Lane pins sit on the north edge in the hub's lane order, lane 0 at the west, each group of four
-directly above its tile. The record pins sit on the north edge at the east end, over the output
-queue. ``line_clk`` and ``line_rst_n`` enter at the middle of the north edge. The AHB-Lite port,
-``fabric_clk``, ``fabric_rst_n`` and the test pins sit on the east edge. The order is kept in
-``flow/ltssm_top.pins`` and the tile's in ``flow/ltssm_tile.pins``.
+How close the views are
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks and resets
------------------
+``write_timing_model`` writes one table a timing arc, from the latest path through the tile and
+without derates. At the top, a hold check on a path that starts in a tile therefore reads the
+tile's clock-to-output later than flat timing of both netlists does, and a setup check reads it
+later too, which is safe. The top's worst boundary paths, timed once through the tile's views and
+once flat (``scripts/flat_timing.tcl``, sign-off's extraction of each level joined into one):
 
-``line_clk`` runs at 1.0 GHz and ``fabric_clk`` at 400 MHz, with no phase relation. Port budgets
-count from the mean clock arrival at the block's port registers, so you can time the interface
-from the Liberty view without adding the block's insertion delay. ``line_rst_n`` may be asserted
-at any time and is synchronised inside the block. ``fabric_rst_n`` must be released synchronously
-to ``fabric_clk`` and held low for at least 3 ``fabric_clk`` cycles. What each reset does alone is
-in :doc:`interface`.
+.. list-table::
+   :header-rows: 1
+
+   * - Hold endpoint
+     - Direction
+     - FF, views
+     - FF, flat
+     - SS, views
+     - SS, flat
+   * - ``u_tile5`` ``timestamp[10]`` (``time_stage0[10]_reg``)
+     - into a tile
+     - +6.0 ps
+     - -4.2 ps
+     - +95.4 ps
+     - +75.6 ps
+   * - ``u_tile5`` ``timestamp[33]`` (``time_stage0[33]_reg``)
+     - into a tile
+     - +7.1 ps
+     - -2.6 ps
+     - +99.9 ps
+     - +81.8 ps
+   * - ``u_tile7`` ``lane_data[66]`` (lane 2 ``word_data[2]``)
+     - into a tile
+     - +6.7 ps
+     - -2.5 ps
+     - +90.1 ps
+     - +72.5 ps
+   * - ``g_node[0].u_node.second_data[46]_reg`` from ``u_tile0``
+     - out of a tile
+     - +31.5 ps
+     - +21.2 ps
+     - +83.6 ps
+     - +63.1 ps
+   * - ``g_node[0].u_node.second_data[104]_reg`` from ``u_tile0``
+     - out of a tile
+     - +32.7 ps
+     - +22.5 ps
+     - +90.6 ps
+     - +70.4 ps
+
+Through the views, hold reads 9 to 10 ps easier at FF and 18 to 20 ps easier at SS than flat, in
+both directions. Setup at the ports differs for another reason: a flat session counts the port
+budgets from the mean clock arrival of the spine's and the tiles' registers together, which lies
+13.5 ps later at SS than the spine's alone, so ``record_ready`` to the output queue reads +4.3 ps
+flat against +16.4 ps at sign-off.
+
+The top's own repair stage counts the tiles' arcs 6% earlier for hold for this reason, which
+covers the paths out of the tiles. If you time the tiles through their views, allow 10 ps of hold
+at FF and 20 ps at SS on every path that starts or ends in a tile.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Insertion delay at the port registers (SS / TT / FF)
+     - Port registers around their mean (SS)
+   * - ``line_clk``
+     - middle of the north edge
+     - 1000 ps
+     - 482 / 369 / 304 ps
+     - 36.5 ps (the target is 30 ps)
+   * - ``fabric_clk``
+     - east edge
+     - 2500 ps (400 MHz)
+     - 178 / 133 / 109 ps
+     - 11.7 ps
+   * - shift (both clock pins)
+     - as above
+     - 10000 ps (100 MHz)
+     -
+     -
+
+The two clocks have no phase relation. Every port budget counts from the mean clock arrival at the
+block's port registers, so you can time the interface from the Liberty view without adding the
+block's insertion delay. In shift mode the tester drives both clock pins at 100 MHz.
+
+Resets
+------
+
+``line_rst_n`` may be asserted at any time, for any width, and is released through a synchroniser
+inside the block. ``fabric_rst_n`` must be released synchronously to ``fabric_clk`` and held low
+for at least 3 ``fabric_clk`` cycles. Each reset can be used alone. A line reset clears every
+``line_clk`` register and keeps the register block's contents, and a fabric reset returns the
+registers to their reset values and sends them to the line domain as one transfer. The full
+behaviour, including what the record stream and the AHB port do while each reset is asserted,
+is specified in :doc:`interface`, section Resets.
+
+Port budgets
+------------
+
+The budgets assume that the hub launches the lane inputs from registers clocked by ``line_clk``
+and that the trace buffer controller captures the record stream and drives ``record_ready`` from
+registers on the same clock, with the block's port registers and yours balanced to the same mean
+arrival. Each input has a minimum delay of 0 (a register right at the pin), and each port is timed
+with a ``BUFx4`` driver and a load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``lane_*``
+     - ``line_clk``
+     - 400 ps
+     -
+   * - ``record_ready``
+     - ``line_clk``
+     - 550 ps
+     -
+   * - ``record_data``, ``record_valid``
+     - ``line_clk``
+     -
+     - 550 ps
+   * - AHB-Lite inputs and ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1100 ps
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``fabric_clk``
+     -
+     - 1100 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[2:0]``
+     - ``line_clk``
+     - 400 ps
+     -
+   * - ``scan_out[2:0]``
+     - ``line_clk``
+     -
+     - 400 ps
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``fabric_clk``
+     - 1100 ps
+     - 1100 ps
+
+``line_rst_n`` has no budget. Its wire inside the block is bounded to one line period, and it has
+no hold check. The crossings between the two clocks are inside the block and bounded to one fabric
+period. The register map is in :doc:`interface`, section Register map.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 0.7 V. The top carries power on M8 and M9 and
-expects bumps at a 50 um pitch over its whole area, alternating VDD and VSS. The IR analysis
-assumes the pattern that ``scripts/bump_sources.py`` derives from the die outline: a grid at
-50 um pitch centred on the die (17 by 2 bumps on the current outline), alternating VDD and VSS
-along both axes, with VDD at the south-west corner. The M9 straps (1.6 um wide, one VDD and one
-VSS every 6.912 um) run north to south over the whole die, so every bump has two or three straps
-of its own supply under it. The analysis takes a bump pad 16 um across in the package's pad layer
-above M9, with vias onto every M9 strap of its own supply under the pad, and feeds those straps
-at points 1.6 um apart. The pad and its vias are not part of the block's GDS: you must provide
-them. A single via onto one strap per bump would raise the top's drop by about 0.8% of the
-supply. Signals use M1 to M7 at the top and M1 to M6 inside the tiles.
+The block has one supply pair, VDD and VSS at 0.7 V, and one grid pattern over all eight tiles.
+The top carries power on M8 (1.6 um straps, one VDD and one VSS every 5.4 um, east to west) and M9
+(1.6 um, one of each every 6.912 um, north to south), and drops through M7 onto the tiles' M6
+pins. It expects bumps at a 50 um pitch over its whole area, alternating VDD and VSS. The IR
+analysis assumes the pattern that ``scripts/bump_sources.py`` derives from the die outline: a grid
+at 50 um pitch centred on the die (17 by 2 bumps), alternating VDD and VSS along both axes, with
+VDD at the south-west corner. Every bump has two or three M9 straps of its own supply under it.
+The analysis takes a bump pad 16 um across in the package's pad layer above M9, with vias onto
+every M9 strap of its own supply under the pad, and feeds those straps at points 1.6 um apart.
+The pad and its vias are not part of the block's GDS, so you must provide them. A single via onto
+one strap per bump would raise the top's drop by about 0.8% of the supply.
+
+At the peak workload (131.8 mW for the block at TT) the top's static drop is 1.14% on VDD and
+1.03% on VSS, and a tile's own is 0.39% and 0.38%. Summed and scaled to 1.25 times the power,
+that is 1.91% and 1.76% of 0.7 V, against 3%. The drop in your grid above the pads comes on top.
+The record is runs/ir-peak.rst, with a map of the drop.
 
 Test
 ----
 
-Four scan chains run between ``scan_in[3:0]`` and ``scan_out[3:0]``. Chains 0 and 1 pass through
-the eight tiles in series, chain 2 holds the top's ``line_clk`` flops and chain 3 its
-``fabric_clk`` flops. Shift at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The kit's scan
-flop has only an inverted output, so each chain inverts the data once per flop.
+Four scan chains run between ``scan_in[3:0]`` and ``scan_out[3:0]``. Shift with ``test_mode`` and
+``scan_en`` at 1, at 100 MHz. Every clock gate is open while ``test_mode`` is 1, and
+``line_rst_n`` then bypasses its synchroniser. The kit's scan flip-flop has only an inverted
+output, so each chain inverts the data once per flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Order
+   * - 0
+     - ``line_clk``
+     - 24,776
+     - chain 0 of each tile, the tiles in series as the RTL connects them
+   * - 1
+     - ``line_clk``
+     - 24,768
+     - chain 1 of each tile, in the same way
+   * - 2
+     - ``line_clk``
+     - 8,049
+     - the top's own ``line_clk`` flops, west to east
+   * - 3
+     - ``fabric_clk``
+     - 360
+     - the top's own ``fabric_clk`` flops
+
+The lengths are those that ``make scan-shift`` traces and shifts through on the final netlists.
+Because every flop inverts, a pattern comes out of chain 2 inverted and out of chains 0, 1 and 3
+as it went in. While
+``scan_en`` is 0, ``scan_out`` carries the state of the last flop of its chain, so it must not be
+used outside shift mode.
+
+Known limits of this release
+----------------------------
+
+- The design is not signed off. Both levels pass the sign-off command, but flat timing of the
+  whole block misses hold by 4.2 ps at FF on 20 paths from the spine into tiles 4, 5 and 7, and
+  the top's port registers spread 36.5 ps around their mean clock arrival against 30 ps.
+- Hold through the tile's Liberty views is about 10 ps optimistic at FF (section Views).
+- The views list VDD and VSS as plain input pins.
+- Current density and dynamic drop are not analysed.
+- DRC is run on the windows that the sign-off command draws, not on the whole die.
+- The arbiter leaves about 2% idle cycles on the record stream when its sources offer one record
+  at a time (specification, Arbiter and output queue). The peak workload is not affected.

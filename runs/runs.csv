@@ -32,3 +32,8 @@ top-signoff,ltssm_top,signoff,7.2,0.0,3.9,0,0,5840.1,rebuilt on the precoding ti
 precoding,ltssm_tile,synth,,,,,,4130.0,RTL 2aa26ae: tracker 1025 -> 1613 cells a lane; tile 33053 cells with 600 ps ABC mapping; 60.3% placed in the frozen outline; new checks fail on RTL without precoding
 top-ir-grid,ltssm_top,floorplan,,,,,,,cause of the first top's IR (VDD M8 straps 10.8 um from the bump rows); new M8/M9 grid: scratch analysis 0.94% VDD 1.01% VSS (tiles only); check-bumps seen to fail on the old feed points
 ci-clean-clone,both,ci,,,,,,,clean clone of baab348 with an empty HOME: .ci/run 13 of 13 in 901 s
+top-ir-rows,ltssm_top,floorplan,,,,,,,cause of 3.20% VDD: the spine's lowest rail (y 83.97 um) lay on the grid halo's edge and had no M5 via over the tiles; grid halo 1.0 um under the rows' 1.08 um; M5 reaches the rail in the new floorplan; check-bumps matches
+top-flat-views,ltssm_top,signoff,15.9,0.0,-3.8,,,,flat timing on 37a1231's databases: tile halves of 3641 crossing nets unannotated (-36.6 ps); joined SPEF: hold -3.8 ps FF where the views read +6.4 ps (views carry late arcs); check seen to fail on a tile SPEF short of 3733 nets (29864 unannotated)
+top-signoff-closure,ltssm_top,signoff,16.4,0.0,3.6,0,0,5834.8,flow of e830213 (lowest rail fed; fanout limit 32; tile arcs derated 0.89 early in the repair stage); 3 repair rounds 132 min; SIGNOFF PASS whole with --record; IR 1.14% VDD 1.03% VSS at 131.8 mW; slew 289.6 ps worst; port skew 36.5 ps; 41180 cells; 10046 hold buffers; flat hold -4.2 ps FF setup +4.3 ps SS
+ir-peak,both,signoff,,,,,,,peak window: tile 0.394% VDD 0.377% VSS at 13.57 mW; top 1.140% VDD 1.032% VSS at 131.8 mW; both at 1.25 times 1.912% VDD 1.763% VSS against 3%
+ci-clean-clone-1d72f19,both,ci,,,,,,,clean clone of 1d72f19 with an empty HOME: .ci/run 13 of 13 in 975 s

@@ -87,4 +87,51 @@ an early derate of 0.89 in place of 0.95, which turns the same endpoint's +6.4 p
 Results on the rebuilt top
 --------------------------
 
-The figures of the top rebuilt with this repair stage are in runs/top-signoff.rst.
+On the top rebuilt with this repair stage (runs/top-signoff-closure.rst) no path out of a tile
+misses hold flat. Flat timing still misses by 4.2 ps at FF on 20 paths into the tiles, where
+sign-off reads +6.0 ps on the worst. The views' hold checks at the tile's inputs are as much
+easier as their output arcs are later, and the repair stage does not yet allow for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold endpoint (databases of 1d72f19)
+     - Direction
+     - FF, views
+     - FF, flat
+     - SS, views
+     - SS, flat
+   * - ``u_tile5`` ``timestamp[10]`` (``time_stage0[10]_reg``)
+     - into a tile
+     - +6.0 ps
+     - -4.2 ps
+     - +95.4 ps
+     - +75.6 ps
+   * - ``u_tile5`` ``timestamp[33]`` (``time_stage0[33]_reg``)
+     - into a tile
+     - +7.1 ps
+     - -2.6 ps
+     - +99.9 ps
+     - +81.8 ps
+   * - ``u_tile7`` ``lane_data[66]`` (lane 2 ``word_data[2]``)
+     - into a tile
+     - +6.7 ps
+     - -2.5 ps
+     - +90.1 ps
+     - +72.5 ps
+   * - ``g_node[0].u_node.second_data[46]_reg`` from ``u_tile0``
+     - out of a tile
+     - +31.5 ps
+     - +21.2 ps
+     - +83.6 ps
+     - +63.1 ps
+   * - ``g_node[0].u_node.second_data[104]_reg`` from ``u_tile0``
+     - out of a tile
+     - +32.7 ps
+     - +22.5 ps
+     - +90.6 ps
+     - +70.4 ps
+
+The sign-off figures are from sign-off's ``timing/func/*/sta.tsv``, the flat ones from ``sta``
+on the joined SPEF with the same constraints. The gap is 9 to 10 ps at FF and 18 to 20 ps at SS
+in both directions. At SS both sides have 50 ps and more to spare.

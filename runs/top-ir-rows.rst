@@ -42,4 +42,27 @@ move).
 Results
 -------
 
-The figures of the rebuilt top are in runs/top-signoff.rst.
+The top rebuilt with this floorplan (runs/top-signoff-closure.rst), same bump feed points, same
+peak window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - VDD drop, top
+     - 3.20% at ``g_tile[0].u_lane_input/_323_`` (11.7, 84.0) um
+     - 1.14% at the supply pins of ``u_tile3``
+   * - VSS rise, top
+     - 1.06%
+     - 1.03%
+   * - worst VDD drop of the spine's cells, x below 100 um and anywhere
+     - 3.20% and 3.20%
+     - 0.82% and 1.04%
+   * - both levels at 1.25 times peak power, VDD and VSS
+     - 4.49%, 1.80%
+     - 1.91%, 1.76%
+
+The worst VDD drop now lies at the tiles' supply pins, between 1.03% and 1.14% on the eight
+tiles, as the grid pattern repeats over them. The map is in runs/ir-peak.rst.

@@ -9,18 +9,18 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed tile: 38,295 cells on the frozen 95.85 x 79.65 um core, pins on the north edge](runs/figures/tile_routed.png)
 
-**Status: the tile is signed off; the top is not.** The RTL is frozen at commit `2aa26ae`,
-which added transmitter precoding at 32 GT/s (review case C3) to the design of `f4f53ab`
-(specification, introduction). The tile, rebuilt with it in its frozen outline, passes a whole
-`signoff run` (SIGNOFF PASS, recorded in `runs/signoff.csv`, runs/tile-precoding-signoff.rst). The
-top was rebuilt on that tile with a new M8/M9 grid, a clock tree whose leaves are split at 50 um,
-and a repair stage after routing. Its whole sign-off run passes setup and hold at every corner in
-both modes, the clock checks, routing, LVS, equivalence, crossings, power and the function
-checks, DRC and the level checks, and leaves static IR drop on VDD (3.20% at the west end of the
-spine against 1.8%) and slew on one net (336.5 ps against 320 ps) open; slack and clocks failed
-only on their stale pending rows, which are removed (runs/top-signoff.rst, `signoff/pending`). Flat timing of the whole block misses hold
-across the tile boundary by 36.6 ps at FF. The figures were measured on the databases that commit
-`37a1231` builds; later commits change only documents and run records.
+**Status: both levels pass sign-off (SIGNOFF PASS, whole runs recorded in `runs/signoff.csv`);
+the design is not signed off, because two of the project's own targets are missed.** The RTL is
+frozen at commit `2aa26ae`, which added transmitter precoding at 32 GT/s (review case C3) to the
+design of `f4f53ab`. The tile passes a whole `signoff run` in its frozen outline
+(runs/tile-precoding-signoff.rst). The top, rebuilt with its lowest spine rail fed from M5, a
+fanout limit on the arbiter's select nets and a repair stage that allows for the tile views'
+late arcs, passes a whole `signoff run` too: setup +16.4 ps at SS, hold +3.6 ps at FF, static IR
+drop 1.14% on VDD and 1.03% on VSS at the peak window (runs/top-signoff-closure.rst). Open are flat
+timing of the whole block, which misses hold by 4.2 ps at FF on 20 paths from the spine into the
+tiles, and the top's port-register spread, 36.5 ps around the mean against 30 ps. No release has
+been made. The figures come from the databases that commit `1d72f19` builds (the top's flow files
+of `e830213`, the tile's of `2aa26ae`'s rebuild).
 
 ![The routed top: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
@@ -29,7 +29,7 @@ across the tile boundary by 36.6 ps at FF. The figures were measured on the data
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +44.7 ps at SS, hold +11.6 ps at FF, both modes, extracted | runs/tile-precoding-signoff.rst |
-| Line clock, top | as above | setup +7.2 ps, hold +3.9 ps, passing at SS, TT and FF in both modes, extracted (sign-off); flat timing misses hold by 36.6 ps at FF across the tile boundary; open | runs/top-signoff.rst |
+| Line clock, top | as above | setup +16.4 ps at SS, hold +3.6 ps at FF, both modes, extracted (sign-off, through the tile's views); flat timing of both netlists: setup +4.3 ps, hold -4.2 ps at FF on 20 paths into the tiles; open | runs/top-signoff-closure.rst |
 | Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | bench run `workload` |
 | Records lost | 0 | 0 | bench run `workload` |
 | Relock | within 1 us of the first exit set at a new rate | 243 ns worst over every start phase | bench run `relock` |
@@ -37,14 +37,14 @@ across the tile boundary by 36.6 ps at FF. The figures were measured on the data
 | Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
 | Transmitter precoding at 32 GT/s | fields of precoded lanes reported | both directions, with lane reversal and line resets; typed-in precoded sets | bench runs `line_reset`, `fields`, `polarity` |
 | Tile size | about 25,000 cells | 33,053 synthesized, 38,295 placed and routed | runs/tile-precoding-signoff.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 40,974 placed and routed (10,058 of them hold buffers) | runs/top-signoff.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 41,180 placed and routed (10,046 of them hold buffers) | runs/top-signoff-closure.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 60.3% placed (67.8% routed) in the outline frozen at 58%, 1.20 | `make check-floorplan-tile` |
 | Channels between tiles | at most 12 um | 5.67 um | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 0.4% routed, top 0.6% routed | runs/tile-precoding-signoff.rst, runs/top-signoff.rst |
+| SLVT share | at most 35% | tile 0.4%, top 0.5% of the routed cells (fill, decap and taps left out) | `build/*/6_final.def` |
 | Coverage | 90% of lines and branches | passes at both levels (tile 99.3% of lines, 98.5% of branches) | `signoff run` (top) |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels (tile 30 of 30 and 20 of 20) | `signoff run` (both levels) |
-| Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | at the peak window: tile 0.394%; top 3.20% on VDD and 1.06% on VSS (1.8% allowed); both levels scaled to 1.25 times, VDD 4.49% and VSS 1.80% against 3% (`make check-targets`); open on VDD | runs/top-ir-grid.rst, `make check-targets` |
-| Port-register skew | 30 ps around the mean | tile 16.7 ps; top 39.4 ps (sign-off's own bar, 50 ps, passes); open against 30 ps | runs/top-signoff.rst |
+| Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | at the peak window (132 mW): tile 0.394% VDD, 0.377% VSS; top 1.14% VDD, 1.03% VSS; both levels at 1.25 times, 1.91% VDD and 1.76% VSS | runs/ir-peak.rst |
+| Port-register skew | 30 ps around the mean | tile 16.7 ps; top 36.5 ps (sign-off's own bar, 50 ps, passes); open against 30 ps | runs/top-signoff-closure.rst |
 
 ## Using the repository
 
@@ -57,13 +57,16 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 | `make ci` | the test command: lock, design, bench, coverage and mutants at the top; the tile through global placement with its constraint checks; the top through global placement on the placed tile's views; early sign-off of both levels; the floorplan, timestamp, scan-exception, four-state, RTL-freeze and bump checks |
 | `make finish-tile` | the tile from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing, fill |
 | `make finish-top` | the tile's views, then the top from synthesis to GDS, with the tiles' clock trunk and the repair stage on the routed top (`make repair-top`) |
-| `make signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks: floorplan, bump feed points, flat timing, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze and the target table |
+| `make signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks: floorplan, bump feed points, flat timing, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
+| `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner with the clock latency, netlists, SPEF per corner and SDC per mode (`doc/integration.rst`); `make check-views` checks them |
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
-A whole build from an empty `build/` took about five and a half hours on this machine: the tile
-about 75 minutes (58 of them in detailed routing on 12 threads), the top about 70 minutes to its
-routed database and 144 more in three rounds of the repair stage. A clean clone of commit `baab348`
-passed `.ci/run` (13 of 13 checks) with an empty HOME in 15 minutes on the idle machine.
+A whole build from an empty `build/` takes about five and a half hours on this machine: the tile
+about 75 minutes (58 of them in detailed routing on 12 threads), the top about 65 minutes to its
+routed database and 132 more in three rounds of the repair stage, then 5 minutes of views and
+about 8 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for the top on
+12 jobs, flat timing about 8 minutes. A clean clone of commit `1d72f19`
+passed `.ci/run` (13 of 13 checks) with an empty HOME in 16 minutes, beside other runs.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -75,24 +78,27 @@ lists them.
 Each open item of the sign-off configurations stands in `signoff/pending` with its figure, and the
 project's own checks that do not pass stand there under their own keys.
 
-- Static IR drop at the top on VDD: 3.20% at the peak window, worst at the west end of the spine,
-  where the nearest VDD bumps lie 57 and 70 um away; elsewhere the spine's VDD drop is 1.76% or
-  less and VSS is 1.06% (runs/top-ir-grid.rst, runs/top-signoff.rst). The grid above M7 was the
-  cause of the first top's 7.90% and is fixed.
-- Slew at SS on one 112-load net of the record arbiter (336.5 ps against 320 ps). The repair stage
-  reroutes the whole die in every round, and each reroute moved the slew miss to another net; it
-  also takes about 48 minutes a round.
-- Flat timing misses hold by 36.6 ps at FF: the first merge node, at the west end of the spine,
-  is clocked 73 ps after the tile 0 registers that feed it. The top's own timing by the tile's
-  Liberty views passes, and the repair stage sees only that.
-- The top's port registers lie within 39.4 ps of their mean clock arrival, against 30 ps. Its
-  clock latency is about 495 ps at SS, and the top holds about 10,000 hold buffers,
-  most of them on the lane inputs (implementation guide, Clock structure).
-- The top's whole run has no row in `runs/signoff.csv` yet.
+- Flat timing misses hold by 4.2 ps at FF on 20 paths from spine registers into the lane input,
+  timestamp and configuration registers of tiles 4, 5 and 7 (setup +4.3 ps at SS). The tile's
+  Liberty views carry the latest path of each arc, so hold through them reads about 10 ps easier
+  than flat timing, on the tile's outputs and on its inputs alike. The repair stage allows for it
+  on the outputs (an early derate of 0.89 on the tiles' arcs) but not yet at the inputs' hold
+  checks; a 10 ps hold margin at the tile's input pins is the next change (runs/top-flat-views.rst,
+  runs/top-signoff-closure.rst). Before the two levels' extractions were joined into one SPEF,
+  the check read -36.6 ps, most of it from crossing nets without wires.
+- The top's port registers lie within 36.5 ps of their mean clock arrival, against 30 ps; the latest
+  are lane input registers of tile 4 on one leaf of the tree. No balancing of the port registers'
+  leaves was tried. The clock latency is 482 ps at SS, and the top holds about 10,000 hold
+  buffers, most of them on the lane inputs (implementation guide, Clock structure).
+- The repair stage routes the whole die again in each of its rounds (about 40 minutes each), and
+  setup moved by up to 10 ps between rounds; it needed all three.
+- No release: `signoff run --release` was not run, and `make signoff` has not run as one command
+  from an empty `build/` (the levels were built and signed off stage by stage with make).
 - The precoding logic costs about 590 cells a lane under least-delay mapping; a structure with
   the other-way compare behind the classifier measured about 195 and is the first change for the
   next tile rebuild (runs/precoding.rst). Review findings X1 (modified TS layout) and X2 (width
   after a line reset) are open (doc/design_review.rst).
-- DRC runs on the windows that sign-off draws, not on the whole die.
+- DRC runs on the windows that sign-off draws, not on the whole die. Current density is not
+  judged (runs/ir-peak.rst).
 - The arbiter leaves about 2% idle cycles when its sources offer one record at a time
   (specification, Arbiter and output queue). The peak workload is not affected.
