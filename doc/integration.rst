@@ -305,9 +305,10 @@ used outside shift mode.
 Known limits of this release
 ----------------------------
 
-- The design is not signed off. Both levels pass the sign-off command, but flat timing of the
-  whole block misses hold by 4.2 ps at FF on 20 paths from the spine into tiles 4, 5 and 7, and
-  the top's port registers spread 36.5 ps around their mean clock arrival against 30 ps.
+- The design is not signed off and this is not a release. Both levels pass the sign-off command,
+  its release bars included, but flat timing of the whole block misses hold by 4.2 ps at FF on 20
+  paths from the spine into tiles 4, 5 and 7, and the top's port registers spread 36.5 ps around
+  their mean clock arrival against 30 ps.
 - Hold through the tile's Liberty views is about 10 ps optimistic at FF (section Views).
 - The views list VDD and VSS as plain input pins.
 - Current density and dynamic drop are not analysed.

@@ -37,3 +37,4 @@ top-flat-views,ltssm_top,signoff,15.9,0.0,-3.8,,,,flat timing on 37a1231's datab
 top-signoff-closure,ltssm_top,signoff,16.4,0.0,3.6,0,0,5834.8,flow of e830213 (lowest rail fed; fanout limit 32; tile arcs derated 0.89 early in the repair stage); 3 repair rounds 132 min; SIGNOFF PASS whole with --record; IR 1.14% VDD 1.03% VSS at 131.8 mW; slew 289.6 ps worst; port skew 36.5 ps; 41180 cells; 10046 hold buffers; flat hold -4.2 ps FF setup +4.3 ps SS
 ir-peak,both,signoff,,,,,,,peak window: tile 0.394% VDD 0.377% VSS at 13.57 mW; top 1.140% VDD 1.032% VSS at 131.8 mW; both at 1.25 times 1.912% VDD 1.763% VSS against 3%
 ci-clean-clone-1d72f19,both,ci,,,,,,,clean clone of 1d72f19 with an empty HOME: .ci/run 13 of 13 in 975 s
+release-bars,both,signoff,16.4,0.0,3.6,0,0,,signoff run --release on the databases of 1d72f19: SIGNOFF PASS ltssm_tile (28 passed) and ltssm_top (30 passed; record 25 of 25); release withheld: flat hold -4.2 ps and port skew 36.5 ps

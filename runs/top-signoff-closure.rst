@@ -107,6 +107,19 @@ The port registers' spread is set by the clock tree's leaves: the latest, the la
 of tile 4 on one leaf, arrive 36.5 ps after the mean, and no balancing of the port registers'
 leaves against the mean was tried.
 
-Not run: ``signoff run --release``, and ``make signoff`` as one command from an empty ``build/``.
-The stages were run by make one level at a time: the tile's databases are those of
-runs/tile-precoding-signoff.rst.
+Release bars
+------------
+
+``signoff run signoff/<level>.toml --release`` on the same databases, each with its own
+``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ltssm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   (top) PASS  record       25 of 25 items passed
+
+Release 1.0 is not made, because flat timing and the port-register target above fail.
+
+Not run: ``make signoff`` as one command from an empty ``build/``. The stages were run by make
+one level at a time: the tile's databases are those of runs/tile-precoding-signoff.rst.

@@ -7,7 +7,7 @@ writes a 128-bit record for every change to the trace buffer controller, one rec
 It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`) under one top
 (`ltssm_top`), with an AHB-Lite register port on a 400 MHz fabric clock.
 
-![The routed tile: 38,295 cells on the frozen 95.85 x 79.65 um core, pins on the north edge](runs/figures/tile_routed.png)
+![The routed top, M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
 **Status: both levels pass sign-off (SIGNOFF PASS, whole runs recorded in `runs/signoff.csv`);
 the design is not signed off, because two of the project's own targets are missed.** The RTL is
@@ -18,11 +18,10 @@ fanout limit on the arbiter's select nets and a repair stage that allows for the
 late arcs, passes a whole `signoff run` too: setup +16.4 ps at SS, hold +3.6 ps at FF, static IR
 drop 1.14% on VDD and 1.03% on VSS at the peak window (runs/top-signoff-closure.rst). Open are flat
 timing of the whole block, which misses hold by 4.2 ps at FF on 20 paths from the spine into the
-tiles, and the top's port-register spread, 36.5 ps around the mean against 30 ps. No release has
-been made. The figures come from the databases that commit `1d72f19` builds (the top's flow files
-of `e830213`, the tile's of `2aa26ae`'s rebuild).
-
-![The routed top: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
+tiles, and the top's port-register spread, 36.5 ps around the mean against 30 ps. `signoff run
+--release` passes on both levels from these databases (tile 28 checks, top 30), but release 1.0
+is withheld until the project's own checks pass too. The figures come from the databases that
+commit `1d72f19` builds.
 
 ## Targets and measured results
 
@@ -92,8 +91,9 @@ project's own checks that do not pass stand there under their own keys.
   buffers, most of them on the lane inputs (implementation guide, Clock structure).
 - The repair stage routes the whole die again in each of its rounds (about 40 minutes each), and
   setup moved by up to 10 ps between rounds; it needed all three.
-- No release: `signoff run --release` was not run, and `make signoff` has not run as one command
-  from an empty `build/` (the levels were built and signed off stage by stage with make).
+- No release: `signoff run --release` passes on both levels, but the two own checks above fail.
+  `make signoff` has not run as one command from an empty `build/`: the levels were built and
+  signed off stage by stage with make.
 - The precoding logic costs about 590 cells a lane under least-delay mapping; a structure with
   the other-way compare behind the classifier measured about 195 and is the first change for the
   next tile rebuild (runs/precoding.rst). Review findings X1 (modified TS layout) and X2 (width
