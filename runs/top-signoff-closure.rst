@@ -79,6 +79,33 @@ Sign-off
      - -36.6, -25.7 and +20.3 ps (tile halves of the crossing nets unannotated)
      - -4.2, +13.5 and +4.3 ps (one joined SPEF)
 
+Targets
+-------
+
+``make check-targets`` on these databases and both levels' sign-off runs (``build/checks/targets.txt``):
+
+.. code-block:: text
+
+   relock after the first exit set at a new rate                  at most 1000 ns      243 ns   PASS
+   sustained record rate of the peak workload                     at least 0.98        1        PASS
+   records lost while record_ready is high                        at most 0            0        PASS
+   tile utilization                                               58% +-3              60.3%    PASS
+   tile core aspect, width to height                              1.2                  1.20     PASS
+   top channels between tiles                                     at most 12           5.67 um  PASS
+   timestamp register stages to every tile                        equal for all tiles  3        PASS
+   static IR drop on VDD of both levels at 1.25 times peak power  at most 3%           1.912%   PASS
+   static IR drop on VSS of both levels at 1.25 times peak power  at most 3%           1.763%   PASS
+   ltssm_tile port registers around their mean clock arrival      at most 30 ps        16.7 ps  PASS
+   ltssm_top port registers around their mean clock arrival       at most 30 ps        36.5 ps  FAIL
+   flat setup slack, every mode and corner                        at least 0 ps        4.3 ps   PASS
+   flat hold slack, every mode and corner                         at least 0 ps        -4.2 ps  FAIL
+   tile registers' mean clock arrival against the spine's         at most 30 ps        20.8 ps  PASS
+
+The top's sign-off run also gave coverage of 98.97% of lines (1,151 of 1,163) and 98.14% of
+branches (422 of 430), and 30 of 30 mutants and 20 of 20 control mutants caught. Of the routed
+cells, fill, decap and taps left out, 222 of 41,180 at the top (0.5%) and 155 of 38,295 in the
+tile (0.4%) are SLVT, counted from each level's ``6_final.def``.
+
 Own checks
 ----------
 

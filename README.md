@@ -29,19 +29,19 @@ commit `1d72f19` builds.
 |---|---|---|---|
 | Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +44.7 ps at SS, hold +11.6 ps at FF, both modes, extracted | runs/tile-precoding-signoff.rst |
 | Line clock, top | as above | setup +16.4 ps at SS, hold +3.6 ps at FF, both modes, extracted (sign-off, through the tile's views); flat timing of both netlists: setup +4.3 ps, hold -4.2 ps at FF on 20 paths into the tiles; open | runs/top-signoff-closure.rst |
-| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | bench run `workload` |
-| Records lost | 0 | 0 | bench run `workload` |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns worst over every start phase | bench run `relock` |
-| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles by construction; every record's stamp checked exactly | bench, all runs |
-| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
-| Transmitter precoding at 32 GT/s | fields of precoded lanes reported | both directions, with lane reversal and line resets; typed-in precoded sets | bench runs `line_reset`, `fields`, `polarity` |
+| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | bench run `workload`, runs/top-signoff-closure.rst |
+| Records lost | 0 | 0 | bench run `workload`, runs/top-signoff-closure.rst |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns worst over every start phase | bench run `relock`, runs/top-signoff-closure.rst |
+| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles by construction; every record's stamp checked exactly | bench, all runs (bench check of runs/top-signoff-closure.rst, 16 of 16) |
+| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | `make check-timestamp`, runs/top-signoff-closure.rst |
+| Transmitter precoding at 32 GT/s | fields of precoded lanes reported | both directions, with lane reversal and line resets; typed-in precoded sets | bench runs `line_reset`, `fields`, `polarity`, runs/precoding.rst |
 | Tile size | about 25,000 cells | 33,053 synthesized, 38,295 placed and routed | runs/tile-precoding-signoff.rst |
 | Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 41,180 placed and routed (10,046 of them hold buffers) | runs/top-signoff-closure.rst |
-| Tile utilization and aspect | 58%, about 1:1.2 | 60.3% placed (67.8% routed) in the outline frozen at 58%, 1.20 | `make check-floorplan-tile` |
-| Channels between tiles | at most 12 um | 5.67 um | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 0.4%, top 0.5% of the routed cells (fill, decap and taps left out) | `build/*/6_final.def` |
-| Coverage | 90% of lines and branches | passes at both levels (tile 99.3% of lines, 98.5% of branches) | `signoff run` (top) |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels (tile 30 of 30 and 20 of 20) | `signoff run` (both levels) |
+| Tile utilization and aspect | 58%, about 1:1.2 | 60.3% placed (67.8% routed) in the outline frozen at 58%, 1.20 | runs/tile-precoding-signoff.rst |
+| Channels between tiles | at most 12 um | 5.67 um | runs/top-signoff-closure.rst |
+| SLVT share | at most 35% | tile 0.4%, top 0.5% of the routed cells (fill, decap and taps left out) | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
+| Coverage | 90% of lines and branches | tile 99.3% of lines and 98.5% of branches; top 98.97% and 98.14% | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
 | Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | at the peak window (132 mW): tile 0.394% VDD, 0.377% VSS; top 1.14% VDD, 1.03% VSS; both levels at 1.25 times, 1.91% VDD and 1.76% VSS | runs/ir-peak.rst |
 | Port-register skew | 30 ps around the mean | tile 16.7 ps; top 36.5 ps (sign-off's own bar, 50 ps, passes); open against 30 ps | runs/top-signoff-closure.rst |
 
