@@ -38,3 +38,4 @@ top-signoff-closure,ltssm_top,signoff,16.4,0.0,3.6,0,0,5834.8,flow of e830213 (l
 ir-peak,both,signoff,,,,,,,peak window: tile 0.394% VDD 0.377% VSS at 13.57 mW; top 1.140% VDD 1.032% VSS at 131.8 mW; both at 1.25 times 1.912% VDD 1.763% VSS against 3%
 ci-clean-clone-1d72f19,both,ci,,,,,,,clean clone of 1d72f19 with an empty HOME: .ci/run 13 of 13 in 975 s
 release-bars,both,signoff,16.4,0.0,3.6,0,0,,signoff run --release on the databases of 1d72f19: SIGNOFF PASS ltssm_tile (28 passed) and ltssm_top (30 passed; record 25 of 25); release withheld: flat hold -4.2 ps and port skew 36.5 ps
+ci-clean-clone-fbdf742,both,ci,,,,,,,clean clone of fbdf742 with an empty HOME: .ci/run 13 of 13 in 911 s

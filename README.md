@@ -64,8 +64,8 @@ A whole build from an empty `build/` takes about five and a half hours on this m
 about 75 minutes (58 of them in detailed routing on 12 threads), the top about 65 minutes to its
 routed database and 132 more in three rounds of the repair stage, then 5 minutes of views and
 about 8 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for the top on
-12 jobs, flat timing about 8 minutes. A clean clone of commit `1d72f19`
-passed `.ci/run` (13 of 13 checks) with an empty HOME in 16 minutes, beside other runs.
+12 jobs, flat timing about 8 minutes. A clean clone of commit `fbdf742`
+passed `.ci/run` (13 of 13 checks) with an empty HOME in 15 minutes (911 s).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
