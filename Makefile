@@ -21,7 +21,7 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/report.tcl
 
 .PHONY: all synth-tile floorplan-tile globalplace-tile place-tile cts-tile route-tile finish-tile views-tile \
-	synth-top floorplan-top globalplace-top place-top cts-top route-top repair-top finish-top views-top views ci-flow check-floorplan clean FORCE
+	synth-top floorplan-top globalplace-top place-top cts-top route-top repair-top eco-top finish-top views-top views ci-flow check-floorplan clean FORCE
 
 all: finish-top
 
@@ -128,6 +128,9 @@ place-top: $(TOP)/3_placed.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_routed.odb
 repair-top: $(TOP)/5_repaired.odb
+eco-top: $(TOP)/5_eco.odb
+# Rounds of the top's ECO, one session each; a round runs only while the one before left a miss
+ECO_ROUNDS := 1 2
 finish-top: $(TOP)/6_final.gds
 views-top: $(TOP)/views/ltssm_top.lef
 views: views-tile views-top handoff-tile handoff-top
@@ -153,7 +156,9 @@ $(TOP)/route.stamp: $(TOP)/4_cts.odb $(TOP_VIEWS) flow/route.tcl $(FLOW_COMMON) 
 	$(stamp)
 $(TOP)/repair.stamp: $(TOP)/5_routed.odb $(TOP_VIEWS) $(TILE)/views/ltssm_tile_TT.lib flow/repair.tcl $(FLOW_COMMON) flow/ltssm_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP)/finish.stamp: $(TOP)/5_repaired.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) flow/ltssm_top.tcl $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/5_repaired.odb $(TOP_VIEWS) $(TILE)/views/ltssm_tile_TT.lib flow/eco_top.tcl flow/extract.tcl $(FLOW_COMMON) flow/ltssm_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/finish.stamp: $(TOP)/5_eco.odb $(TOP_VIEWS) flow/finish.tcl $(FLOW_COMMON) flow/ltssm_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/gds.stamp: $(TOP)/6_final.odb $(TILE)/6_final.gds $(TILE)/views/ltssm_tile.lef flow/gds.sh FORCE
 	$(stamp)
@@ -170,8 +175,18 @@ $(TOP)/5_routed.odb: $(TOP)/route.stamp
 	LEVEL=ltssm_top $(call TIME,route,$(TOP)) $(OPENROAD_ROUTE) flow/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; false)
 $(TOP)/5_repaired.odb: $(TOP)/repair.stamp
 	LEVEL=ltssm_top $(call TIME,repair,$(TOP)) $(OPENROAD_ROUTE) flow/repair.tcl > $(TOP)/repair.log 2>&1 || (tail -20 $(TOP)/repair.log; false)
+$(TOP)/5_eco.odb: $(TOP)/eco.stamp
+	@mkdir -p $(TOP)/eco
+	LEVEL=ltssm_top SOURCE=5_repaired SPEF=$(TOP)/eco/5_repaired.spef $(call TIME,eco-extract,$(TOP)) $(OPENROAD) flow/extract.tcl > $(TOP)/eco-extract.log 2>&1 || (tail -20 $(TOP)/eco-extract.log; false)
+	@last=0; for round in $(ECO_ROUNDS); do \
+	  if [ $$last -gt 0 ] && [ "$$(cat $(TOP)/eco/round$$last.misses)" = 0 ]; then break; fi; \
+	  echo "ECO round $$round of the top"; \
+	  LEVEL=ltssm_top ECO_ROUND=$$round SPEF=$(TOP)/eco/5_repaired.spef $(call TIME,eco-$$round,$(TOP)) $(OPENROAD_ROUTE) flow/eco_top.tcl > $(TOP)/eco-$$round.log 2>&1 || { tail -20 $(TOP)/eco-$$round.log; exit 1; }; \
+	  last=$$round; \
+	done; \
+	cp $(TOP)/eco/round$$last.odb $(TOP)/5_eco.odb.tmp && mv $(TOP)/5_eco.odb.tmp $(TOP)/5_eco.odb
 $(TOP)/6_final.odb: $(TOP)/finish.stamp
-	LEVEL=ltssm_top SOURCE=5_repaired $(call TIME,finish,$(TOP)) $(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
+	LEVEL=ltssm_top SOURCE=5_eco $(call TIME,finish,$(TOP)) $(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
 $(TOP)/views.stamp: $(TOP)/6_final.odb $(TOP_VIEWS) flow/views.tcl $(FLOW_COMMON) flow/ltssm_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/views/ltssm_top.lef: $(TOP)/views.stamp

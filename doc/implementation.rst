@@ -44,9 +44,13 @@ checkout. Each stage reads the database of the stage before it and writes its ow
      - slew, setup and hold repair on the routed top at SS, TT and FF with extracted parasitics,
        then routing again, in rounds until nothing misses (``flow/repair.tcl``)
      - ``5_repaired.odb``, misses before and after each round in ``repair/``
+   * - ``eco-top``
+     - the port registers' clock leaves and hold at the tiles' inputs on the repaired top, then
+       repair and routing again as in a repair round (``flow/extract.tcl``, ``flow/eco_top.tcl``)
+     - ``5_eco.odb``, the moves, misses and port-register spread in ``eco/``
    * - ``finish-tile``, ``finish-top``
      - final database, DEF and netlist (``flow/finish.tcl``, from ``5_routed.odb`` for the tile
-       and ``5_repaired.odb`` for the top), then GDS with KLayout (``flow/gds.sh``); the top's GDS
+       and ``5_eco.odb`` for the top), then GDS with KLayout (``flow/gds.sh``); the top's GDS
        takes the tile's
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
    * - ``eco-tile``
@@ -423,6 +427,29 @@ kept guides. The flow's own fanout limit of 32 (``flow_max_fanout``, read by the
 constraints only in the flow's sessions) splits the arbiter's wide select nets into buffer trees
 during placement. Before it, one ``BUFx10`` drove 112 of them and its slew moved across the limit
 from one reroute to the next.
+
+The top's last stage before the final database is an ECO on the repaired top
+(``flow/eco_top.tcl``, ``make eco-top``). It makes two changes that only the extracted top shows:
+
+- A port register whose clock arrives more than 25 ps from the mean arrival at some corner moves
+  to the nearest leaf, within 40 um, of the same branch (behind the same clock gate, with the same
+  polarity) whose registers arrive within 12 ps of the mean at every corner; a leaf left without
+  loads goes with its buffer. The tree builder hangs a port register on whatever leaf lies near
+  it, and on the first signed-off top a leaf at the end of a long branch put a lane input
+  register of tile 4 36.5 ps after the mean at SS against the specification's 30 ps, while
+  another held one register of tile 0 29.8 ps before it.
+- The tiles' clock pins get 10 ps more hold uncertainty than the constraints give (18 ps for 8),
+  and their setup uncertainty as it stands, since a pin's uncertainty replaces its clock's. Hold
+  at a tile's input reads about 10 ps easier through the views than in flat timing at FF
+  (runs/top-flat-views.rst); with the extra uncertainty the stage read -4.0 ps on the path where
+  flat timing had read -4.2 ps.
+
+Then it repairs and routes the whole die again as a repair round does. Each round runs in an
+OpenROAD session of its own, and a second round runs only if the first left a miss: a moved
+register's new clock wire is not extracted until the patch is routed, so its arrival reads a few
+picoseconds early in the round that moves it, and hold on its inputs can need the second round.
+``build/ltssm_top/eco/`` holds the moves (``rehang.txt``), the misses and the port registers'
+spread before and after each round.
 
 Flat timing (``make flat-timing``) joins sign-off's extractions of both levels into one SPEF
 (``scripts/merge_spef.py``): each tile net that reaches a port is merged into the top net on the

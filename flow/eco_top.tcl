@@ -1,0 +1,542 @@
+# ECO on the repaired top: the port registers' clock leaves and hold at the tiles' inputs
+#
+# Two misses that the stage before leaves and only a routed, extracted top shows:
+# - Port registers whose clock arrives more than eco_port_window ps from the mean arrival at some
+#   corner. The tree builder hangs a port register on whatever leaf lies near it, and a leaf at the
+#   end of a long branch came 36.5 ps after the mean at SS against the specification's 30 ps
+#   (runs/top-signoff-closure.rst). Each such register moves to the nearest leaf of the same clock
+#   branch (behind the same clock gate, with the same polarity) whose registers arrive within
+#   eco_leaf_window ps of the mean at every corner.
+# - Hold at the tiles' inputs. The tile's Liberty views give the latest path of each arc without
+#   derates, so a hold check at a tile's input reads about 10 ps easier through the views than in
+#   flat timing of both netlists at FF (runs/top-flat-views.rst). The repair here sees the tiles'
+#   clock pins with eco_tile_hold_margin ps more hold uncertainty than the constraints give.
+# Then setup, slew and hold are repaired as in the repair stage, and the whole die is routed again
+# along the guides.
+#
+# One round a session (ECO_ROUND, from make): round 1 reads the repaired top with the parasitics
+# that flow/extract.tcl wrote in a session of its own, a later round the database and extraction
+# of the round before. A second round in the same session stopped in repair_design on a net whose
+# global route reached one of its 30 pins (RSZ-0074). Each round writes eco/round<N>.odb before
+# its extraction, which drops the router's patches, then eco/round<N>.spef and eco/round<N>.misses,
+# the number of corners and limits still missed.
+
+set corners {SS TT FF}
+source flow/open.tcl
+source flow/report.tcl
+set eco_round $::env(ECO_ROUND)
+if {$eco_round == 1} {
+  read_db $out/5_repaired.odb
+  set spef $::env(SPEF)
+} else {
+  read_db $out/eco/round[expr {$eco_round - 1}].odb
+  set spef $out/eco/round[expr {$eco_round - 1}].spef
+}
+source $kit_dir/setRC.tcl
+set block [ord::get_db_block]
+file mkdir $out/eco
+set fillers {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# Settings of this stage
+set eco_clock line_clk
+# A port register further than this from the mean clock arrival at some corner is moved (ps). The
+# specification's limit is 30 ps; the window leaves room for the new leaf's wire.
+set eco_port_window 25.0
+# A leaf may take a moved register if its registers' mean arrival is this close to the mean at every corner (ps)
+set eco_leaf_window 12.0
+# Farthest leaf buffer from a moved register (um, Manhattan)
+set eco_rehang_reach 40.0
+# Hold uncertainty added at the tiles' clock pins (ps): the views' optimism at FF, 9 to 10 ps on
+# the worst boundary paths
+set eco_tile_hold_margin 10.0
+
+# The clock uncertainty of the constraints, which the tiles' clock pins get with the margin on hold.
+# A pin's uncertainty replaces its clock's, so setup is set again as it stands.
+proc sdc_uncertainty {kind} {
+  set handle [open constraints/ltssm_top.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp "set_clock_uncertainty -$kind (\[0-9.\]+) \\\[get_clocks \[^\]\]*line_clk" $text -> value]} {
+    error "eco: constraints/ltssm_top.sdc sets no $kind uncertainty on line_clk"
+  }
+  return $value
+}
+set setup_uncertainty [sdc_uncertainty setup]
+set hold_uncertainty [sdc_uncertainty hold]
+
+# The tile's Liberty views carry the latest path of each arc without derates: count their cells
+# early as the repair stage does (flow/repair.tcl)
+proc derate_tile_views {} {
+  global macros
+  foreach macro $macros {
+    set_timing_derate -early -cell_delay 0.89 [get_cells -filter "ref_name == $macro" *]
+  }
+}
+
+proc tile_clock_pins {} {
+  global macros eco_clock
+  set pins {}
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -filter "name == $eco_clock"] {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "eco: no clock pin $eco_clock on the tiles"
+  }
+  return $pins
+}
+
+# The tiles' data inputs, the endpoints of the boundary's hold checks
+proc tile_inputs {} {
+  global macros
+  set pins {}
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -filter "direction == input"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Load one extraction into every corner, since the kit has one rule set, then read the
+# constraints, so that port budgets count from the extracted clock arrival
+proc load_parasitics {spef} {
+  global corners setup_uncertainty hold_uncertainty eco_tile_hold_margin
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  setup_repair
+  derate_tile_views
+  set pins [tile_clock_pins]
+  set_clock_uncertainty -setup $setup_uncertainty $pins
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_tile_hold_margin}] $pins
+  puts [format "Tiles' clock pins (%d): hold uncertainty %.1f ps, setup %.1f ps" [llength $pins] [expr {$hold_uncertainty + $eco_tile_hold_margin}] $setup_uncertainty]
+}
+
+# Clock arrival at every register of the clock, keyed by the database's names, in ps per corner
+proc register_arrivals {} {
+  global eco_clock
+  worst_slack -max
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  dict for {pin values} [dict get $all $eco_clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set ps {}
+    dict for {corner seconds} $values {
+      dict set ps $corner [expr {$seconds * 1e12}]
+    }
+    dict set times "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $ps
+  }
+  return $times
+}
+
+proc mean_arrivals {} {
+  global corners eco_clock
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [mean_clock_arrival $eco_clock $corner]
+  }
+  return $means
+}
+
+# Registers on the clock's port paths: those that the data inputs reach and those that reach the
+# outputs through logic alone, clock, scan and reset ports aside. Database names of their clock pins.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+proc port_registers {times} {
+  global block
+  set skip {^(scan_en|test_mode|scan_in\[|scan_out\[|.*rst_n$)}
+  set found {}
+  # Forward from the data inputs to the first register
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [regexp $skip [$bterm getName]]} continue
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        dict set found "[$inst getName]/CLK" 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  # Back from the data outputs to the last register
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [regexp $skip [$bterm getName]]} continue
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      dict set found "[$inst getName]/CLK" 1
+      continue
+    }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
+        lappend queue [$in getNet]
+      }
+    }
+  }
+  set registers {}
+  foreach name [dict keys $found] {
+    if {[dict exists $times $name]} {
+      lappend registers $name
+    }
+  }
+  return $registers
+}
+
+# The port registers' spread around the mean at each corner; returns the largest
+proc report_port_spread {label} {
+  global out corners
+  set times [register_arrivals]
+  set means [mean_arrivals]
+  set worst 0.0
+  set handle [open $out/eco/$label.port_spread.txt w]
+  set registers [port_registers $times]
+  foreach corner $corners {
+    set far 0.0
+    set far_name ""
+    foreach name $registers {
+      set offset [expr {[dict get $times $name $corner] - [dict get $means $corner]}]
+      if {abs($offset) > abs($far)} {
+        set far $offset
+        set far_name $name
+      }
+    }
+    set line [format "%s %s: %d port registers, mean arrival %.1f ps, farthest %s at %+.1f ps" $label $corner [llength $registers] [dict get $means $corner] $far_name $far]
+    puts $line
+    puts $handle $line
+    set worst [expr {max($worst, abs($far))}]
+  }
+  close $handle
+  return $worst
+}
+
+proc location {iterm} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    error "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no placed shape"
+  }
+  return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# What a clock net hangs from: the first cell up the tree that is not a buffer (a clock gate, or
+# the port), with the number of inverters on the way. Registers may only move between nets of one
+# signature, so that a move changes no gating and no polarity.
+proc clock_signature {net} {
+  set inverters 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list "port:[join $ports ,]" [expr {$inverters % 2}]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      incr inverters
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list [$inst getName] [expr {$inverters % 2}]]
+    }
+    if {$net eq "NULL"} {
+      return [list "open:[$inst getName]" [expr {$inverters % 2}]]
+    }
+  }
+}
+
+# Move the port registers outside the window to a leaf near the mean. Returns the nets changed.
+proc rehang_port_registers {} {
+  global out corners eco_port_window eco_leaf_window eco_rehang_reach block
+  set times [register_arrivals]
+  set means [mean_arrivals]
+  set report [open $out/eco/rehang.txt w]
+
+  # Offsets of every register from the mean, and the leaves with their registers
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || [[$driver getInst] isDoNotTouch]} continue
+    # Leaves only: nets whose loads are all registers' clock pins or the tree's dummy loads
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[[$inst getMaster] isBlock]} {
+        set leaf 0
+      } elseif {[dict exists $times $name]} {
+        lappend sinks $name
+      } elseif {![string match clkload* [$inst getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf && [llength $sinks]} {
+      dict set leaves [$net getName] [list $net $driver $sinks]
+    }
+  }
+
+  set moved {}
+  set nets {}
+  foreach name [port_registers $times] {
+    set far 0
+    foreach corner $corners {
+      if {abs([dict get $times $name $corner] - [dict get $means $corner]) > $eco_port_window} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set inst [$block findInst [file dirname $name]]
+    set clock_pin [$inst findITerm CLK]
+    set from [$clock_pin getNet]
+    set signature [clock_signature $from]
+    lassign [location $clock_pin] x y
+    set best ""
+    set best_distance 1e9
+    dict for {leaf entry} $leaves {
+      lassign $entry net driver sinks
+      if {$net eq $from} continue
+      lassign [location $driver] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance > $eco_rehang_reach || $distance >= $best_distance} continue
+      set fits 1
+      foreach corner $corners {
+        set sum 0.0
+        foreach sink $sinks {
+          set sum [expr {$sum + [dict get $times $sink $corner]}]
+        }
+        if {abs($sum / [llength $sinks] - [dict get $means $corner]) > $eco_leaf_window} {
+          set fits 0
+          break
+        }
+      }
+      if {!$fits || [clock_signature $net] ne $signature} continue
+      set best $leaf
+      set best_distance $distance
+    }
+    set offsets [join [lmap corner $corners {format "%s %+.1f" $corner [expr {[dict get $times $name $corner] - [dict get $means $corner]}]}] ", "]
+    if {$best eq ""} {
+      puts $report [format "%s on %s (%s): no leaf of its branch within %.0f um" $name [$from getName] $offsets $eco_rehang_reach]
+      continue
+    }
+    lassign [dict get $leaves $best] net driver sinks
+    set leaf_offsets [join [lmap corner $corners {
+      set sum 0.0
+      foreach sink $sinks { set sum [expr {$sum + [dict get $times $sink $corner]}] }
+      format "%s %+.1f" $corner [expr {$sum / [llength $sinks] - [dict get $means $corner]}]
+    }] ", "]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    dict set nets [$from getName] $from
+    dict set nets [$net getName] $net
+    lappend moved $name
+    puts $report [format "%s: %s (%s) to %s (%s), %.1f um" $name [$from getName] $offsets $best $leaf_offsets $best_distance]
+  }
+
+  # A leaf left without loads goes, with its buffer
+  dict for {name net} $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      puts $report "removed [$driver getName] and its net $name, left without loads"
+      $driver setDoNotTouch 0
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      dict unset nets $name
+    }
+  }
+  close $report
+  puts "Moved [llength $moved] port registers to other leaves ($out/eco/rehang.txt)"
+  puts [exec cat $out/eco/rehang.txt]
+  return [dict values $nets]
+}
+
+# Print the worst slacks of each corner, list the misses, and count them
+proc report_corners {label} {
+  global corners out
+  set misses 0
+  foreach corner $corners {
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    puts [format "%s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+    report_checks -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/eco/$label.$corner.hold_misses.txt
+    report_checks -path_delay max -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/eco/$label.$corner.setup_misses.txt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out/eco/$label.$corner.hold.txt
+    report_checks -path_delay max -corner $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out/eco/$label.$corner.setup.txt
+    report_checks -path_delay min -corner $corner -to [tile_inputs] -group_path_count 5 -endpoint_path_count 1 -digits 1 > $out/eco/$label.$corner.tile_inputs.txt
+  }
+  report_check_types -max_slew -max_capacitance -violators > $out/eco/$label.electrical.txt
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "$label: $slews slew and $caps capacitance violations"
+  return [expr {$misses + $slews + $caps}]
+}
+
+# Tie every supply pin, the kept trunk buffers too, which global_connect skips
+proc global_connect_all {} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+# One round, as in the repair stage (flow/repair.tcl), with the leaves moved first in the first
+proc eco_round {round} {
+  global block fillers out min_route_layer max_route_layer hold_margin hold_repair_args
+
+  remove_fillers
+  set masters {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+  global_route -start_incremental
+
+  set rehung {}
+  if {$round == 1} {
+    set rehung [rehang_port_registers]
+  }
+
+  # A moved register's new clock wire stays unextracted until the patch is routed: its arrival reads
+  # a few ps early, which makes hold repair on its outputs the more careful
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists hold_repair_args] ? $hold_repair_args : {}}]
+
+  # ECO_DRY=1 previews a round: its timing as estimated, then the stage stops without writing
+  if {[info exists ::env(ECO_DRY)]} {
+    report_corners dry$round
+    report_port_spread dry$round
+    error "ECO_DRY is set: stopped before placement and routing"
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "ECO round $round: changed cells [llength $changed], clock nets changed [llength $rehung]"
+
+  set locked {}
+  foreach inst $placed {
+    if {[lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route the changed nets globally, then drop every signal wire and route the whole die again
+  # along the guides (dropping only the changed nets' wires leaves pins without access, DRT-1231)
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  filler_placement $fillers
+  global_connect_all
+  set report $out/reports/eco.$round.drc.rpt
+  detailed_route -output_drc $report -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set markers [llength [regexp -all -inline {violation type} [read [set handle [open $report]]]]]
+    close $handle
+  }
+  if {$markers > 0} {
+    error "ECO round $round: the patch route left $markers violations ($report)"
+  }
+}
+
+load_parasitics $spef
+if {$eco_round == 1} {
+  report_corners before
+  set spread [report_port_spread before]
+  puts [format "before: port registers at most %.1f ps from the mean" $spread]
+}
+
+eco_round $eco_round
+write_db $out/eco/round$eco_round.odb.tmp
+file rename -force $out/eco/round$eco_round.odb.tmp $out/eco/round$eco_round.odb
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/eco/round$eco_round.spef
+load_parasitics $out/eco/round$eco_round.spef
+set misses [report_corners after$eco_round]
+set spread [report_port_spread after$eco_round]
+puts [format "after%d: port registers at most %.1f ps from the mean" $eco_round $spread]
+puts "ECO round $eco_round: $misses corners or limits still missed"
+set handle [open $out/eco/round$eco_round.misses w]
+puts $handle $misses
+close $handle
+report_stage eco$eco_round
