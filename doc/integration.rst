@@ -97,7 +97,8 @@ How close the views are
 without derates. At the top, a hold check on a path that starts in a tile therefore reads the
 tile's clock-to-output later than flat timing of both netlists does, and a setup check reads it
 later too, which is safe. The top's worst boundary paths, timed once through the tile's views and
-once flat (``scripts/flat_timing.tcl``, sign-off's extraction of each level joined into one):
+once flat (``scripts/flat_timing.tcl``, sign-off's extraction of each level joined into one), on
+the databases of the first signed-off top, before the ECO stage (runs/top-flat-views.rst):
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +147,12 @@ budgets from the mean clock arrival of the spine's and the tiles' registers toge
 flat against +16.4 ps at sign-off.
 
 The top's own repair stage counts the tiles' arcs 6% earlier for hold for this reason, which
-covers the paths out of the tiles. If you time the tiles through their views, allow 10 ps of hold
-at FF and 20 ps at SS on every path that starts or ends in a tile.
+covers the paths out of the tiles, and its ECO stage repairs hold at the tiles' inputs with 10 ps
+more clock uncertainty on their clock pins, which covers the paths into them. On the released
+databases flat timing passes: hold +4.0 ps at FF in the functional mode (+0.7 ps in shift mode,
+on the AHB write data) and setup +0.5 ps at SS (runs/top-eco.rst). If you time the tiles through
+their views, allow 10 ps of hold at FF and 20 ps at SS on every path that starts or ends in a
+tile.
 
 Clocks
 ------
@@ -163,8 +168,8 @@ Clocks
    * - ``line_clk``
      - middle of the north edge
      - 1000 ps
-     - 482 / 369 / 304 ps
-     - 36.5 ps (the target is 30 ps)
+     - 481 / 368 / 304 ps
+     - 26.5 ps (the target is 30 ps)
    * - ``fabric_clk``
      - east edge
      - 2500 ps (400 MHz)
@@ -305,10 +310,12 @@ used outside shift mode.
 Known limits of this release
 ----------------------------
 
-- The design is not signed off and this is not a release. Both levels pass the sign-off command,
-  its release bars included, but flat timing of the whole block misses hold by 4.2 ps at FF on 20
-  paths from the spine into tiles 4, 5 and 7, and the top's port registers spread 36.5 ps around
-  their mean clock arrival against 30 ps.
+- Both levels pass the sign-off command, its release bars included, and the project's own checks
+  pass on these databases. ``make signoff`` has not yet been run as one command from an empty
+  ``build/``, so the release is not yet shown to rebuild from scratch (README, Open items).
+- Flat timing passes with little to spare: setup +0.5 ps at SS on ``record_ready`` into the output
+  queue, whose budget a flat session counts from the mean arrival of the spine's and the tiles'
+  registers together, and hold +0.7 ps at FF in shift mode.
 - Hold through the tile's Liberty views is about 10 ps optimistic at FF (section Views).
 - The views list VDD and VSS as plain input pins.
 - Current density and dynamic drop are not analysed.

@@ -39,3 +39,8 @@ ir-peak,both,signoff,,,,,,,peak window: tile 0.394% VDD 0.377% VSS at 13.57 mW; 
 ci-clean-clone-1d72f19,both,ci,,,,,,,clean clone of 1d72f19 with an empty HOME: .ci/run 13 of 13 in 975 s
 release-bars,both,signoff,16.4,0.0,3.6,0,0,,signoff run --release on the databases of 1d72f19: SIGNOFF PASS ltssm_tile (28 passed) and ltssm_top (30 passed; record 25 of 25); release withheld: flat hold -4.2 ps and port skew 36.5 ps
 ci-clean-clone-fbdf742,both,ci,,,,,,,clean clone of fbdf742 with an empty HOME: .ci/run 13 of 13 in 911 s
+top-eco,ltssm_top,eco,17.0,0.0,4.0,0,0,5865.8,flow of e81bb74: make eco-top on the repaired top in 2 rounds (49 and 42 min on 12 threads); 11 port registers moved to leaves near the mean and 1 empty leaf removed; 427 hold buffers with 18 ps of hold uncertainty at the tiles' clock pins; in-flow port registers 36.5 -> 26.5 ps from the mean at SS
+top-signoff-eco,ltssm_top,signoff,16.3,0.0,4.0,0,0,5865.8,databases of e81bb74: SIGNOFF PASS whole with --record (29 passed); port skew 26.5 ps SS 21.9 TT 20.1 FF; IR 1.14% VDD 1.03% VSS at 131.9 mW; clock-pin slew 47.4 ps TT; 41606 cells; 10473 hold buffers
+flat-eco,both,flat,0.5,0.0,0.7,,,,flat timing of both netlists on the databases of e81bb74: PASS; hold +4.0 ps func FF and +0.7 ps shift FF; setup +0.5 ps SS on record_ready; 0 unannotated loaded drivers
+checks-eco,both,checks,,,,,,,own checks on the databases of e81bb74: all pass; check-targets 16 of 16; scan-shift 0 wrong bits on all chains of both levels; check-views tile 26 of 26 and top 25 of 25
+release-eco,ltssm_top,signoff,16.3,0.0,4.0,0,0,5865.8,signoff run --release on the databases of e81bb74: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25); the tile's release run on its unchanged databases passed before (28 passed)

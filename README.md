@@ -9,41 +9,44 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top, M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: both levels pass sign-off (SIGNOFF PASS, whole runs recorded in `runs/signoff.csv`);
-the design is not signed off, because two of the project's own targets are missed.** The RTL is
-frozen at commit `2aa26ae`, which added transmitter precoding at 32 GT/s (review case C3) to the
-design of `f4f53ab`. The tile passes a whole `signoff run` in its frozen outline
-(runs/tile-precoding-signoff.rst). The top, rebuilt with its lowest spine rail fed from M5, a
-fanout limit on the arbiter's select nets and a repair stage that allows for the tile views'
-late arcs, passes a whole `signoff run` too: setup +16.4 ps at SS, hold +3.6 ps at FF, static IR
-drop 1.14% on VDD and 1.03% on VSS at the peak window (runs/top-signoff-closure.rst). Open are flat
-timing of the whole block, which misses hold by 4.2 ps at FF on 20 paths from the spine into the
-tiles, and the top's port-register spread, 36.5 ps around the mean against 30 ps. `signoff run
---release` passes on both levels from these databases (tile 28 checks, top 30), but release 1.0
-is withheld until the project's own checks pass too. The figures come from the databases that
-commit `1d72f19` builds.
+**Status: release 1.0. Both levels pass sign-off (SIGNOFF PASS, whole runs recorded in
+`runs/signoff.csv`, and `signoff run --release` on both), and the project's own checks pass, every
+target of the target table included; `signoff/pending` is empty. One step is not yet done:
+`make signoff` has not run as one command from an empty `build/` (Open items).** Release 1.0 is
+the commit that brought this paragraph, with the databases that commit `e81bb74` builds; no file
+that the flow or sign-off reads changed between the two except `runs/signoff.csv` (the top's
+recorded figures) and the emptied `signoff/pending`. The RTL is frozen at
+commit `2aa26ae`, which added transmitter precoding at 32 GT/s (review case C3) to the design of
+`f4f53ab`. The tile passes a whole `signoff run` in its frozen outline
+(runs/tile-precoding-signoff.rst). The top passes a whole `signoff run` with setup +16.3 ps at SS,
+hold +4.0 ps at FF and static IR drop 1.14% on VDD and 1.03% on VSS at the peak window, after an
+ECO stage that moved the port registers of the latest and earliest clock leaves to leaves near the
+mean (port registers now within 26.5 ps of their mean arrival, against 30 ps) and repaired hold at
+the tiles' inputs with a margin for the views' optimism (flat timing of both netlists: hold +0.7 ps,
+setup +0.5 ps) (runs/top-eco.rst). The figures come from the databases that commit `e81bb74`
+builds; the tile's are those of its signed-off rebuild.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +44.7 ps at SS, hold +11.6 ps at FF, both modes, extracted | runs/tile-precoding-signoff.rst |
-| Line clock, top | as above | setup +16.4 ps at SS, hold +3.6 ps at FF, both modes, extracted (sign-off, through the tile's views); flat timing of both netlists: setup +4.3 ps, hold -4.2 ps at FF on 20 paths into the tiles; open | runs/top-signoff-closure.rst |
-| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | bench run `workload`, runs/top-signoff-closure.rst |
-| Records lost | 0 | 0 | bench run `workload`, runs/top-signoff-closure.rst |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns worst over every start phase | bench run `relock`, runs/top-signoff-closure.rst |
-| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles by construction; every record's stamp checked exactly | bench, all runs (bench check of runs/top-signoff-closure.rst, 16 of 16) |
-| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | `make check-timestamp`, runs/top-signoff-closure.rst |
+| Line clock, top | as above | setup +16.3 ps at SS, hold +4.0 ps at FF, both modes, extracted (sign-off, through the tile's views); flat timing of both netlists: setup +0.5 ps at SS, hold +4.0 ps at FF in the functional mode and +0.7 ps in shift mode | runs/top-eco.rst |
+| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | bench run `workload`, runs/top-eco.rst |
+| Records lost | 0 | 0 | bench run `workload`, runs/top-eco.rst |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns worst over every start phase | bench run `relock`, runs/top-eco.rst |
+| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles by construction; every record's stamp checked exactly | bench, all runs (bench check of runs/top-eco.rst, 16 of 16) |
+| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | `make check-timestamp`, runs/top-eco.rst |
 | Transmitter precoding at 32 GT/s | fields of precoded lanes reported | both directions, with lane reversal and line resets; typed-in precoded sets | bench runs `line_reset`, `fields`, `polarity`, runs/precoding.rst |
 | Tile size | about 25,000 cells | 33,053 synthesized, 38,295 placed and routed | runs/tile-precoding-signoff.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 41,180 placed and routed (10,046 of them hold buffers) | runs/top-signoff-closure.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 41,606 placed and routed (10,473 of them hold buffers) | runs/top-eco.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 60.3% placed (67.8% routed) in the outline frozen at 58%, 1.20 | runs/tile-precoding-signoff.rst |
-| Channels between tiles | at most 12 um | 5.67 um | runs/top-signoff-closure.rst |
-| SLVT share | at most 35% | tile 0.4%, top 0.5% of the routed cells (fill, decap and taps left out) | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
-| Coverage | 90% of lines and branches | tile 99.3% of lines and 98.5% of branches; top 98.97% and 98.14% | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | runs/tile-precoding-signoff.rst, runs/top-signoff-closure.rst |
-| Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | at the peak window (132 mW): tile 0.394% VDD, 0.377% VSS; top 1.14% VDD, 1.03% VSS; both levels at 1.25 times, 1.91% VDD and 1.76% VSS | runs/ir-peak.rst |
-| Port-register skew | 30 ps around the mean | tile 16.7 ps; top 36.5 ps (sign-off's own bar, 50 ps, passes); open against 30 ps | runs/top-signoff-closure.rst |
+| Channels between tiles | at most 12 um | 5.67 um | runs/top-eco.rst |
+| SLVT share | at most 35% | tile 0.4%, top 0.5% of the routed cells (fill, decap and taps left out) | runs/tile-precoding-signoff.rst, runs/top-eco.rst |
+| Coverage | 90% of lines and branches | tile 99.3% of lines and 98.5% of branches; top 98.97% and 98.14% | runs/tile-precoding-signoff.rst, runs/top-eco.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | runs/tile-precoding-signoff.rst, runs/top-eco.rst |
+| Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | at the peak window (132 mW): tile 0.394% VDD, 0.377% VSS; top 1.14% VDD, 1.03% VSS; both levels at 1.25 times, 1.91% VDD and 1.76% VSS | runs/ir-peak.rst, runs/top-eco.rst |
+| Port-register skew | 30 ps around the mean | tile 16.7 ps; top 26.5 ps at SS (21.9 at TT, 20.1 at FF) | runs/tile-precoding-signoff.rst, runs/top-eco.rst |
 
 ## Using the repository
 
@@ -55,17 +58,18 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants at the top; the tile through global placement with its constraint checks; the top through global placement on the placed tile's views; early sign-off of both levels; the floorplan, timestamp, scan-exception, four-state, RTL-freeze and bump checks |
 | `make finish-tile` | the tile from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing, fill |
-| `make finish-top` | the tile's views, then the top from synthesis to GDS, with the tiles' clock trunk and the repair stage on the routed top (`make repair-top`) |
+| `make finish-top` | the tile's views, then the top from synthesis to GDS, with the tiles' clock trunk, the repair stage on the routed top (`make repair-top`) and the ECO stage on the repaired top (`make eco-top`) |
 | `make signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks: floorplan, bump feed points, flat timing, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner with the clock latency, netlists, SPEF per corner and SDC per mode (`doc/integration.rst`); `make check-views` checks them |
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
-A whole build from an empty `build/` takes about five and a half hours on this machine: the tile
-about 75 minutes (58 of them in detailed routing on 12 threads), the top about 65 minutes to its
-routed database and 132 more in three rounds of the repair stage, then 5 minutes of views and
-about 8 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for the top on
-12 jobs, flat timing about 8 minutes. A clean clone of commit `fbdf742`
-passed `.ci/run` (13 of 13 checks) with an empty HOME in 15 minutes (911 s).
+A whole build from an empty `build/` has not been run as one command. Its stages, as they ran on
+this machine, add up to about seven hours: the tile about 75 minutes (58 of them in detailed
+routing on 12 threads), the top about 65 minutes to its routed database, 132 more in three rounds
+of the repair stage and 91 in two rounds of the ECO stage, then 5 minutes of views and about 8
+minutes of hand-off files for both levels. Sign-off takes about 30 minutes for each level on 12
+jobs, flat timing about 8 minutes. A clean clone of commit `fbdf742` passed `.ci/run` (13 of 13
+checks) with an empty HOME in 15 minutes (911 s).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -74,26 +78,26 @@ lists them.
 
 ## Open items
 
-Each open item of the sign-off configurations stands in `signoff/pending` with its figure, and the
-project's own checks that do not pass stand there under their own keys.
+`signoff/pending` is empty: nothing that sign-off or the project's own checks judge fails on the
+databases of this release.
 
-- Flat timing misses hold by 4.2 ps at FF on 20 paths from spine registers into the lane input,
-  timestamp and configuration registers of tiles 4, 5 and 7 (setup +4.3 ps at SS). The tile's
-  Liberty views carry the latest path of each arc, so hold through them reads about 10 ps easier
-  than flat timing, on the tile's outputs and on its inputs alike. The repair stage allows for it
-  on the outputs (an early derate of 0.89 on the tiles' arcs) but not yet at the inputs' hold
-  checks; a 10 ps hold margin at the tile's input pins is the next change (runs/top-flat-views.rst,
-  runs/top-signoff-closure.rst). Before the two levels' extractions were joined into one SPEF,
-  the check read -36.6 ps, most of it from crossing nets without wires.
-- The top's port registers lie within 36.5 ps of their mean clock arrival, against 30 ps; the latest
-  are lane input registers of tile 4 on one leaf of the tree. No balancing of the port registers'
-  leaves was tried. The clock latency is 482 ps at SS, and the top holds about 10,000 hold
-  buffers, most of them on the lane inputs (implementation guide, Clock structure).
+- `make signoff` has not run as one command from an empty `build/`. The levels were built stage by
+  stage with make from the committed files, and the first round of the top's ECO stage ran under
+  the stage's first form, which looped over rounds in one session; its second round stopped there
+  (RSZ-0074), and the committed form runs each round in a session of its own (runs/top-eco.rst).
+  Until that run is made, the release is not shown to rebuild from scratch, and the run time of
+  `make signoff` and `make views` is the sum of the stage times above.
+- Flat timing passes with little to spare: setup +0.5 ps at SS on `record_ready` into the output
+  queue, where a flat session counts the port budget from the mean arrival of the spine's and the
+  tiles' registers together (16 ps later than the spine's alone at SS; sign-off reads +16.3 ps),
+  and hold +0.7 ps at FF in shift mode on the AHB write data into the register block.
+- The tile's Liberty views give the latest path of each arc without derates, so hold through them
+  is about 10 ps optimistic at FF and 20 ps at SS; the top's repair and ECO stages allow for it
+  (doc/integration.rst, How close the views are).
 - The repair stage routes the whole die again in each of its rounds (about 40 minutes each), and
-  setup moved by up to 10 ps between rounds; it needed all three.
-- No release: `signoff run --release` passes on both levels, but the two own checks above fail.
-  `make signoff` has not run as one command from an empty `build/`: the levels were built and
-  signed off stage by stage with make.
+  setup moved by up to 10 ps between rounds; it needed all three, and the ECO stage two more.
+- The clock latency of the top is 481 ps at SS, and the top holds about 10,500 hold buffers, most
+  of them on the lane inputs (implementation guide, Clock structure).
 - The precoding logic costs about 590 cells a lane under least-delay mapping; a structure with
   the other-way compare behind the classifier measured about 195 and is the first change for the
   next tile rebuild (runs/precoding.rst). Review findings X1 (modified TS layout) and X2 (width
