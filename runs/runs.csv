@@ -45,3 +45,4 @@ flat-eco,both,flat,0.5,0.0,0.7,,,,flat timing of both netlists on the databases 
 checks-eco,both,checks,,,,,,,own checks on the databases of e81bb74: all pass; check-targets 16 of 16; scan-shift 0 wrong bits on all chains of both levels; check-views tile 26 of 26 and top 25 of 25
 release-eco,ltssm_top,signoff,16.3,0.0,4.0,0,0,5865.8,signoff run --release on the databases of e81bb74: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25); the tile's release run on its unchanged databases passed before (28 passed)
 ci-clean-clone-f7ddcd7,both,ci,,,,,,,clean clone of f7ddcd7 with an empty HOME: .ci/run 13 of 13 in 991 s (a tile build on 12 threads ran beside it)
+tile-rebuild-empty,ltssm_tile,finish,,,,,,,clone of e81bb74 with an empty build/: make finish-tile views-tile in 2947 s; netlist DEF and views byte-identical to the signed-off tile's; GDS the same cells and geometry (header dates differ)

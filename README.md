@@ -64,8 +64,9 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
 A whole build from an empty `build/` has not been run as one command. Its stages, as they ran on
-this machine, add up to about seven hours: the tile about 75 minutes (58 of them in detailed
-routing on 12 threads), the top about 65 minutes to its routed database, 132 more in three rounds
+this machine, add up to about six and a half hours: the tile 49 minutes from an empty `build/` (40
+of them in detailed routing on 12 threads; its netlist, DEF and views came out byte-identical to
+the signed-off tile's, runs/tile-rebuild-empty.rst), the top about 65 minutes to its routed database, 132 more in three rounds
 of the repair stage and 91 in two rounds of the ECO stage, then 5 minutes of views and about 8
 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for each level on 12
 jobs, flat timing about 8 minutes. A clean clone of commit `f7ddcd7` passed `.ci/run` (13 of 13
@@ -81,7 +82,8 @@ lists them.
 `signoff/pending` is empty: nothing that sign-off or the project's own checks judge fails on the
 databases of this release.
 
-- `make signoff` has not run as one command from an empty `build/`. The levels were built stage by
+- `make signoff` has not run as one command from an empty `build/`. The tile was rebuilt from an
+  empty `build/` to the same files (runs/tile-rebuild-empty.rst); the top was built stage by
   stage with make from the committed files, and the first round of the top's ECO stage ran under
   the stage's first form, which looped over rounds in one session; its second round stopped there
   (RSZ-0074), and the committed form runs each round in a session of its own (runs/top-eco.rst).
