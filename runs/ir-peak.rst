@@ -8,6 +8,10 @@ final netlist at TT, over the peak window that the bench prints (``peak_start_ns
 drop is static, with the supplies ideal at the bump feed points of ``signoff/ltssm_top.bumps.toml``
 for the top and at the tile's M6 supply pins for the tile.
 
+The released top, after the ECO stage (runs/top-eco.rst), gave the same drops in its own whole
+run (VDD 1.1397%, 7.98 mV at ``u_tile3``; VSS 1.0316%, 7.22 mV at ``u_tile0``) at 131.9 mW in
+the window; the figures below are those of the first signed-off top.
+
 .. list-table::
    :header-rows: 1
 
