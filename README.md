@@ -88,7 +88,10 @@ databases of this release.
   the stage's first form, which looped over rounds in one session; its second round stopped there
   (RSZ-0074), and the committed form runs each round in a session of its own (runs/top-eco.rst).
   Until that run is made, the release is not shown to rebuild from scratch, and the run time of
-  `make signoff` and `make views` is the sum of the stage times above.
+  `make signoff` and `make views` is the sum of the stage times above. `make signoff` on the built
+  databases was started once as one command with 4 sign-off jobs and stopped after the tile's run
+  had passed (28 checks), while the top's run was in its later checks; each of its steps passed
+  when run alone on these databases (runs/top-eco.rst).
 - Flat timing passes with little to spare: setup +0.5 ps at SS on `record_ready` into the output
   queue, where a flat session counts the port budget from the mean arrival of the spine's and the
   tiles' registers together (16 ps later than the spine's alone at SS; sign-off reads +16.3 ps),
