@@ -86,8 +86,14 @@ left a miss. The second round ran as that session on round 1's database and extr
 
 Round times on 12 threads: 49 minutes for round 1 (with the two minutes of the stopped second
 round) and 42 minutes for round 2. Round 1 ran under the stage's first form, which looped over
-rounds in one session; its first round is the same code as the first session of the committed
-form, and its database and extraction were kept as ``eco/round1.odb`` and ``eco/round1.spef``.
+rounds in one session, and its database and extraction were kept as ``eco/round1.odb`` and
+``eco/round1.spef``. The committed form's first session was then run alone on a copy of
+``5_repaired.odb`` and its extraction, in a clone of commit ``f7ddcd7`` (the command of the
+Makefile, ``ECO_ROUND=1``, 12 threads, 45 minutes beside other runs): the same 11 moves
+(``rehang.txt`` equal), the same violations after each router iteration (9,465, 1,090, 667, 22,
+3, 3, 0), the same ``after1`` figures, a byte-identical ``round1.odb``, and a ``round1.spef`` that
+differs only in its ``*DATE`` line. Its first attempt stopped at the router because the copy had
+no ``reports/`` folder, which the flow's earlier stages make.
 
 Sign-off
 --------

@@ -86,7 +86,8 @@ databases of this release.
   empty `build/` to the same files (runs/tile-rebuild-empty.rst); the top was built stage by
   stage with make from the committed files, and the first round of the top's ECO stage ran under
   the stage's first form, which looped over rounds in one session; its second round stopped there
-  (RSZ-0074), and the committed form runs each round in a session of its own (runs/top-eco.rst).
+  (RSZ-0074), and the committed form runs each round in a session of its own. That form's first
+  session, run again alone, gave a byte-identical database (runs/top-eco.rst).
   Until that run is made, the release is not shown to rebuild from scratch, and the run time of
   `make signoff` and `make views` is the sum of the stage times above. `make signoff` on the built
   databases was started once as one command with 4 sign-off jobs and stopped after the tile's run
