@@ -69,8 +69,9 @@ of them in detailed routing on 12 threads; its netlist, DEF and views came out b
 the signed-off tile's, runs/tile-rebuild-empty.rst), the top about 65 minutes to its routed database, 132 more in three rounds
 of the repair stage and 91 in two rounds of the ECO stage, then 5 minutes of views and about 8
 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for each level on 12
-jobs, flat timing about 8 minutes. A clean clone of commit `f7ddcd7` passed `.ci/run` (13 of 13
-checks) with an empty HOME in 17 minutes (991 s), with a tile build running beside it.
+jobs, flat timing about 8 minutes. A clean clone of commit `1a6e162` passed `.ci/run` (13 of 13
+checks) with an empty HOME in 15 minutes (911 s); one of `f7ddcd7` took 991 s with a tile build
+running beside it.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
