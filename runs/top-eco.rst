@@ -144,6 +144,21 @@ signoff/ltssm_top.toml -j 12 --record``, whole, with an empty ``signoff/pending`
 The clock-pin slew rose by 5.4 ps because five registers of tile 1 moved up to 26 um to their new
 leaf; it stays under the 60 ps limit at TT.
 
+Function, coverage and size, from the ``--release`` run on the same databases (its own output
+folder; the folder of the ``--record`` run was later emptied by a stopped ``make signoff``), the
+target table and ``6_final.def``:
+
+.. code-block:: text
+
+   bench     16 of 16 items passed (every run BENCH PASS; each record's stamp checked exactly)
+   bench     peak window 508 to 3522 ns: 3014 records in 3014 cycles, 1 record a cycle, 0 lost
+   relock    243 ns worst of 6 runs (target at most 1000 ns)        (build/checks/targets.txt)
+   coverage  lines 98.968 % (1151 of 1163), branches 98.14 % (422 of 430)
+   mutants   all 30 of 30 caught, control 20 of 20 caught
+   timestamp 3 register stages to every bit of all 8 tiles           (make check-timestamp)
+   cells     26,934 synthesized; 41,606 routed, fill, decap and taps left out, 222 of them SLVT (0.5%)
+   floorplan channels between tiles 5.67 um                          (make check-floorplan-top)
+
 Flat timing and targets
 -----------------------
 
