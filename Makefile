@@ -262,14 +262,34 @@ check-scan-exceptions: $(TOP)/3_globalplace.odb $(TILE)/3_placed.odb $(TILE)/vie
 	openroad -threads 2 -exit -no_init scripts/check_scan_exceptions.tcl > $(CHECKS)/scan_exceptions.log 2>&1; s=$$?; cat $(CHECKS)/scan_exceptions.log; exit $$s
 
 # Sign-off: the signoff command on both levels, then the project's own checks on its results.
+# The tile's sign-off run goes alongside the top's flow, which only reads the tile's results, and the
+# checks that read no sign-off result go alongside the top's sign-off run; each of those runs writes
+# its output to build/checks/signoff/ and is printed when it ends. The checks that read sign-off's
+# netlists and parasitics (flat timing, scan shift) and the target table come last.
 # Every step runs; the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 3
+SIGNOFF_LOGS := $(CHECKS)/signoff
+SIGNOFF_LAYOUT_CHECKS := check-floorplan-tile check-floorplan-top check-bumps fourstate check-timestamp check-scan-exceptions check-freeze check-views check-pin-tables
+SIGNOFF_RESULT_CHECKS := flat-timing scan-shift check-targets
 .PHONY: signoff
-signoff: finish-tile finish-top
-	@status=0; \
-	signoff run signoff/ltssm_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ltssm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check-floorplan-tile check-floorplan-top check-bumps flat-timing scan-shift fourstate check-timestamp check-scan-exceptions check-freeze check-views check-pin-tables check-targets; do \
+signoff:
+	@status=0; rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory finish-tile views-tile || exit 1; \
+	echo "signoff: signoff run on ltssm_tile alongside the top's flow"; \
+	( signoff run signoff/ltssm_tile.toml -j $(SIGNOFF_TILE_JOBS) > $(SIGNOFF_LOGS)/ltssm_tile.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/ltssm_tile.rc ) & tile=$$!; \
+	$(MAKE) --no-print-directory finish-top || { wait $$tile; cat $(SIGNOFF_LOGS)/ltssm_tile.log; echo "signoff: the top's flow failed"; exit 1; }; \
+	echo "signoff: signoff run on ltssm_top alongside the checks that read no sign-off result"; \
+	( signoff run signoff/ltssm_top.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/ltssm_top.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/ltssm_top.rc ) & top=$$!; \
+	for check in $(SIGNOFF_LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	wait $$tile; wait $$top; \
+	for level in ltssm_tile ltssm_top; do \
+	  cat $(SIGNOFF_LOGS)/$$level.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$level.rc 2>/dev/null)" != 0 ]; then echo "signoff: signoff run on $$level failed"; status=1; fi; \
+	done; \
+	for check in $(SIGNOFF_RESULT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
