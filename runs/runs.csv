@@ -48,3 +48,4 @@ ci-clean-clone-f7ddcd7,both,ci,,,,,,,clean clone of f7ddcd7 with an empty HOME: 
 tile-rebuild-empty,ltssm_tile,finish,,,,,,,clone of e81bb74 with an empty build/: make finish-tile views-tile in 2947 s; netlist DEF and views byte-identical to the signed-off tile's; GDS the same cells and geometry (header dates differ)
 eco-round1-repeat,ltssm_top,eco,11.8,0.0,-2.3,0,0,,committed form of the ECO stage (ECO_ROUND=1) in a clone of f7ddcd7 on a copy of 5_repaired.odb: byte-identical round1.odb to the one released; same moves; same router iterations; same after1 figures (FF hold -2.3 ps left for round 2)
 ci-clean-clone-1a6e162,both,ci,,,,,,,clean clone of 1a6e162 with an empty HOME: .ci/run 13 of 13 in 911 s
+ci-clean-clone-8813bd1,both,ci,,,,,,,clean clone of 8813bd1 on a new machine with an empty HOME: .ci/run 13 of 13 in 1022 s (the tile's detailed routing on 12 threads ran beside it)

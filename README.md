@@ -59,7 +59,7 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 | `make ci` | the test command: lock, design, bench, coverage and mutants at the top; the tile through global placement with its constraint checks; the top through global placement on the placed tile's views; early sign-off of both levels; the floorplan, timestamp, scan-exception, four-state, RTL-freeze and bump checks |
 | `make finish-tile` | the tile from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing, fill |
 | `make finish-top` | the tile's views, then the top from synthesis to GDS, with the tiles' clock trunk, the repair stage on the routed top (`make repair-top`) and the ECO stage on the repaired top (`make eco-top`) |
-| `make signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks: floorplan, bump feed points, flat timing, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
+| `make signoff` | both levels to GDS, `signoff run` on the tile (alongside the top's flow) and on the top (alongside the checks that read no sign-off result), and the project's own checks: floorplan, bump feed points, flat timing, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner with the clock latency, netlists, SPEF per corner and SDC per mode (`doc/integration.rst`); `make check-views` checks them |
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
@@ -69,9 +69,9 @@ of them in detailed routing on 12 threads; its netlist, DEF and views came out b
 the signed-off tile's, runs/tile-rebuild-empty.rst), the top about 65 minutes to its routed database, 132 more in three rounds
 of the repair stage and 91 in two rounds of the ECO stage, then 5 minutes of views and about 8
 minutes of hand-off files for both levels. Sign-off takes about 30 minutes for each level on 12
-jobs, flat timing about 8 minutes. A clean clone of commit `1a6e162` passed `.ci/run` (13 of 13
-checks) with an empty HOME in 15 minutes (911 s); one of `f7ddcd7` took 991 s with a tile build
-running beside it.
+jobs, flat timing about 8 minutes. A clean clone of commit `8813bd1` passed `.ci/run` (13 of 13
+checks) with an empty HOME on a new machine in 17 minutes (1022 s), with the tile's detailed
+routing on 12 threads running beside it; one of `1a6e162` took 911 s on an idle machine.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
