@@ -11,8 +11,8 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 **Status: release 1.0. Both levels pass sign-off (SIGNOFF PASS, whole runs recorded in
 `runs/signoff.csv`, and `signoff run --release` on both), and the project's own checks pass, every
-target of the target table included; `signoff/pending` is empty. One step is not yet done:
-`make signoff` has not run as one command from an empty `build/` (Open items).** Release 1.0 is
+target of the target table included; `signoff/pending` is empty. `make signoff` from an empty
+`build/` rebuilt both levels and passed all of it as one command (runs/signoff-clean.rst).** Release 1.0 is
 the commit that brought this paragraph, with the databases that commit `e81bb74` builds; no file
 that the flow or sign-off reads changed between the two except `runs/signoff.csv` (the top's
 recorded figures) and the emptied `signoff/pending`. The RTL is frozen at
@@ -24,7 +24,9 @@ ECO stage that moved the port registers of the latest and earliest clock leaves 
 mean (port registers now within 26.5 ps of their mean arrival, against 30 ps) and repaired hold at
 the tiles' inputs with a margin for the views' optimism (flat timing of both netlists: hold +0.7 ps,
 setup +0.5 ps) (runs/top-eco.rst). The figures come from the databases that commit `e81bb74`
-builds; the tile's are those of its signed-off rebuild.
+builds; the tile's are those of its signed-off rebuild. `make signoff` from an empty `build/` in a
+clone of commit `8813bd1` (flow and sign-off inputs unchanged from `e81bb74`) gave the same
+figures and the same tile files, byte for byte, in 6 h 36 min (runs/signoff-clean.rst).
 
 ## Targets and measured results
 
@@ -63,13 +65,13 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner with the clock latency, netlists, SPEF per corner and SDC per mode (`doc/integration.rst`); `make check-views` checks them |
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
-A whole build from an empty `build/` has not been run as one command. Its stages, as they ran on
-this machine, add up to about six and a half hours: the tile 49 minutes from an empty `build/` (40
-of them in detailed routing on 12 threads; its netlist, DEF and views came out byte-identical to
-the signed-off tile's, runs/tile-rebuild-empty.rst), the top about 65 minutes to its routed database, 132 more in three rounds
-of the repair stage and 91 in two rounds of the ECO stage, then 5 minutes of views and about 8
-minutes of hand-off files for both levels. Sign-off takes about 30 minutes for each level on 12
-jobs, flat timing about 8 minutes. A clean clone of commit `8813bd1` passed `.ci/run` (13 of 13
+`make signoff SIGNOFF_JOBS=12` from an empty `build/` took 6 h 36 min on this machine (15 cores;
+runs/signoff-clean.rst): the tile 51 minutes (42 of them in detailed routing on 12 threads), the
+top 5 minutes to its clock tree, 48 in detailed routing, 150 in three rounds of the repair stage
+and 97 in two rounds of the ECO stage, then its views and hand-off files; the tile's sign-off run
+(31 minutes on 3 jobs) went beside the top's flow, the top's (about 35 minutes on 12) beside the
+checks that read no sign-off result, and flat timing (about 8 minutes) and scan shift came last.
+A clean clone of commit `8813bd1` passed `.ci/run` (13 of 13
 checks) with an empty HOME on a new machine in 17 minutes (1022 s), with the tile's detailed
 routing on 12 threads running beside it; one of `1a6e162` took 911 s on an idle machine.
 
@@ -83,17 +85,10 @@ lists them.
 `signoff/pending` is empty: nothing that sign-off or the project's own checks judge fails on the
 databases of this release.
 
-- `make signoff` has not run as one command from an empty `build/`. The tile was rebuilt from an
-  empty `build/` to the same files (runs/tile-rebuild-empty.rst); the top was built stage by
-  stage with make from the committed files, and the first round of the top's ECO stage ran under
-  the stage's first form, which looped over rounds in one session; its second round stopped there
-  (RSZ-0074), and the committed form runs each round in a session of its own. That form's first
-  session, run again alone, gave a byte-identical database (runs/top-eco.rst).
-  Until that run is made, the release is not shown to rebuild from scratch, and the run time of
-  `make signoff` and `make views` is the sum of the stage times above. `make signoff` on the built
-  databases was started once as one command with 4 sign-off jobs and stopped after the tile's run
-  had passed (28 checks), while the top's run was in its later checks; each of its steps passed
-  when run alone on these databases (runs/top-eco.rst).
+- In the run of `make signoff` from an empty `build/`, sign-off's `lock` check was not applicable
+  (the clone lay where the locked limits are not found); the same limit files passed `--only lock`
+  on both levels in the working checkout. The top's rebuilt files were compared with the
+  release's by their figures, not byte for byte (runs/signoff-clean.rst).
 - Flat timing passes with little to spare: setup +0.5 ps at SS on `record_ready` into the output
   queue, where a flat session counts the port budget from the mean arrival of the spine's and the
   tiles' registers together (16 ps later than the spine's alone at SS; sign-off reads +16.3 ps),
