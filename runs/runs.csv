@@ -50,3 +50,4 @@ eco-round1-repeat,ltssm_top,eco,11.8,0.0,-2.3,0,0,,committed form of the ECO sta
 ci-clean-clone-1a6e162,both,ci,,,,,,,clean clone of 1a6e162 with an empty HOME: .ci/run 13 of 13 in 911 s
 ci-clean-clone-8813bd1,both,ci,,,,,,,clean clone of 8813bd1 on a new machine with an empty HOME: .ci/run 13 of 13 in 1022 s (the tile's detailed routing on 12 threads ran beside it)
 signoff-clean,both,signoff,16.3,0.0,4.0,0,0,5865.8,clone of 8813bd1 on a new machine with an empty build/: make signoff SIGNOFF_JOBS=12 in 23783 s; SIGNOFF PASS ltssm_tile (27) and ltssm_top (29; lock not applicable in the clone's folder); every own check passes; check-targets 16 of 16; tile files byte-identical and top figures equal to the release's
+ci-clean-clone-df6ae76,both,ci,,,,,,,clean clone of df6ae76 with an empty HOME: .ci/run 13 of 13 in 1031 s on an idle machine

@@ -71,9 +71,9 @@ top 5 minutes to its clock tree, 48 in detailed routing, 150 in three rounds of 
 and 97 in two rounds of the ECO stage, then its views and hand-off files; the tile's sign-off run
 (31 minutes on 3 jobs) went beside the top's flow, the top's (about 35 minutes on 12) beside the
 checks that read no sign-off result, and flat timing (about 8 minutes) and scan shift came last.
-A clean clone of commit `8813bd1` passed `.ci/run` (13 of 13
-checks) with an empty HOME on a new machine in 17 minutes (1022 s), with the tile's detailed
-routing on 12 threads running beside it; one of `1a6e162` took 911 s on an idle machine.
+A clean clone of commit `df6ae76` passed `.ci/run` (13 of 13
+checks) with an empty HOME in 17 minutes (1031 s) on an idle machine; one of `8813bd1` took 1022 s
+with the tile's detailed routing on 12 threads running beside it.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
