@@ -14,22 +14,6 @@ proc timed {label body} {
   puts [format "%s: %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
-# Tie every supply pin, the kept trunk buffers too, which global_connect skips
-proc global_connect_all {} {
-  global block
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Take the fillers out, note every cell's master, and open the global route for a patch
 proc patch_begin {} {
   global block min_route_layer max_route_layer patch_masters patch_placed
@@ -169,8 +153,7 @@ proc straddling_nets {changed touched} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
 
-    # Leave the clock nets' wires, which the patch's router could not put back beside the rails
-    # with their wider spacing (253 spacing violations on tap and root nets in one round)
+    # Leave the clock nets' wires as routed, so that the tree keeps its extracted delays
     if {[$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -253,7 +236,7 @@ proc straddling_nets {changed touched} {
 # go too and the router runs again, at most patch_route_retries times.
 set patch_route_retries 3
 # Router passes of a patch before the whole die is routed again (a converging patch took at most 8)
-set patch_route_passes 16
+set patch_route_passes 10
 proc patch_route {label changed extra} {
   global block fillers out patch_route_retries patch_route_passes
   set touched $extra
@@ -273,7 +256,12 @@ proc patch_route {label changed extra} {
     destroy_wire $net
   }
   filler_placement $fillers
-  global_connect_all
+
+  # Tie the supply pins as the route stage does, the kept trunk cells' left open until the finish
+  # stage. Tied before the router, their rail pins join VDD and VSS, and the trunk's clock wires,
+  # routed under a non-default rule of double spacing beside those pins, break it: on the top of
+  # release 1.1 about 270 such violations between tap nets and the rails stood through 65 passes.
+  global_connect
   if {![dict size $touched]} {
     return {0 0 0}
   }
