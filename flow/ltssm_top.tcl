@@ -93,6 +93,11 @@ set trunk_stage_guess {SS 25.0 FF 15.0}
 set trunk_max_stages 16
 # Least gain in the worse corner's offset for which the balance adds a stage
 set trunk_tolerance 2.0
+# The top's registers may lead the tiles' registers by up to this (ps) at every corner. The
+# boundary's paths allow it: on the first routed top, balanced to -4 ps at SS and -16 ps at FF,
+# hold into the tiles' inputs had 28.2 ps at FF and setup from their outputs 199.3 ps at SS
+# (implementation guide, Clock structure).
+set trunk_register_lead 35.0
 # The lane input registers hang on taps of their own beside each column's tap, and their shallower
 # trees bring them about 18 ps ahead of the mean at SS and 10 ps at FF, inside the specification's
 # 30 ps. Their hold budget counts from the mean arrival with no credit for the common tree, and

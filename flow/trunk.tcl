@@ -509,6 +509,17 @@ proc trunk::before_tree {} {
   }
 }
 
+# How far an offset of the top's registers from the tiles' lies outside the window from
+# -trunk_register_lead to 0 ps
+proc trunk::lead_error {offset} {
+  global trunk_register_lead
+  set lead [expr {[info exists trunk_register_lead] ? $trunk_register_lead : 0.0}]
+  if {$offset > 0} {
+    return $offset
+  }
+  return [expr {$offset < -$lead ? -$lead - $offset : 0.0}]
+}
+
 # After the tree: hang the clock gates on the taps, then balance the register trees against the tiles
 proc trunk::after_tree {} {
   variable pins
@@ -569,12 +580,13 @@ proc trunk::after_tree {} {
     set last $offsets
     if {$round == $trunk_max_stages} break
 
-    # Add the stage that brings the worst corner nearest to the tiles. One stage moves the slow
-    # corner about 1.7 times as far as the fast one, and the tile's latency only 1.5 times, so the
-    # corners cannot both meet: the stage stops where the worse of them is least apart.
-    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
-    set with_tap [tcl::mathfunc::max {*}[lmap corner [dict keys $offsets] {expr {abs([dict get $offsets $corner] + [dict get $tap_stage $corner])}}]]
-    set with_pin [tcl::mathfunc::max {*}[lmap corner [dict keys $offsets] {expr {abs([dict get $offsets $corner] - [dict get $pin_stage $corner])}}]]
+    # Add the stage that brings the worst corner nearest to the window in which the top's
+    # registers may lead the tiles' (trunk_register_lead). One stage moves the slow corner about
+    # 1.7 times as far as the fast one, and the tile's latency only 1.5 times, so the corners
+    # cannot both meet: the stage stops where the worse of them is least apart.
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {lead_error $offset}]]
+    set with_tap [tcl::mathfunc::max {*}[lmap corner [dict keys $offsets] {lead_error [expr {[dict get $offsets $corner] + [dict get $tap_stage $corner]}]}]]
+    set with_pin [tcl::mathfunc::max {*}[lmap corner [dict keys $offsets] {lead_error [expr {[dict get $offsets $corner] - [dict get $pin_stage $corner]}]}]]
     if {$with_tap < $worst - $trunk_tolerance && $with_tap <= $with_pin} {
       # The top's registers are early: delay every tap alike
       set added tap
