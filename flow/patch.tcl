@@ -235,6 +235,15 @@ proc straddling_nets {changed touched} {
 # straddling nets near them are destroyed; every other wire stays as routed. If the router still stops on a pin without an access point (DRT-1231), that net's wires
 # go too and the router runs again, at most patch_route_retries times.
 set patch_route_retries 3
+# Route only the changed nets and their neighbours (1), or the whole die (0). A database that the
+# route stage wrote reads, loaded again, about 270 violations of the router's own rules on nets that
+# no round touched (drt::check_drc on the release 1.1 top's 5_routed.odb: 277, mostly end-of-line
+# keep-out on M3 to M5, each within one net), which no patch pass removed, and the patch's router
+# also stopped with DRT-1231 on an untouched pin in every run on that top. The whole die is routed
+# again unless a level sets patch_incremental.
+if {![info exists patch_incremental]} {
+  set patch_incremental 0
+}
 # Router passes of a patch before the whole die is routed again (a converging patch took at most 8)
 set patch_route_passes 10
 proc patch_route {label changed extra} {
@@ -257,13 +266,20 @@ proc patch_route {label changed extra} {
   }
   filler_placement $fillers
 
-  # Tie the supply pins as the route stage does, the kept trunk cells' left open until the finish
-  # stage. Tied before the router, their rail pins join VDD and VSS, and the trunk's clock wires,
-  # routed under a non-default rule of double spacing beside those pins, break it: on the top of
-  # release 1.1 about 270 such violations between tap nets and the rails stood through 65 passes.
+  # Tie the supply pins as the route stage does; the kept trunk cells' pins stay open until the
+  # finish stage ties them
   global_connect
   if {![dict size $touched]} {
     return {0 0 0}
+  }
+
+  # Without patch_incremental the round routes the whole die again
+  global patch_incremental
+  if {![info exists patch_incremental] || !$patch_incremental} {
+    puts "$label: routing every signal net again"
+    route_every_net $label
+    check_patch_antennas $label
+    return [list [dict size $touched] 0 0]
   }
 
   # Route again the untouched nets near the patch that would stop the router
@@ -321,37 +337,48 @@ proc patch_route {label changed extra} {
   close $handle
   set violations [detailed_route_num_drvs]
 
-  # Route the whole die again along the guides when the patch does not converge. On the top of
-  # release 1.1 a patch stopped at about 270 spacing violations between register-tree clock nets
-  # and the rails that no further pass removed.
+  # Route the whole die again along the guides when the patch does not converge
   if {$markers > 0 || $violations > 0} {
     puts "$label: the patch route left $violations violations, $markers in $report; routing every signal net again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      destroy_wire $net
-    }
-    set log $out/reports/$label.route_all.log
-    set start [clock milliseconds]
-    file delete -force $report
-    tee -file $log [list detailed_route -output_drc $report -verbose 1]
-    puts [format "%s detailed route of every net: %.1f s, %s" $label [expr {([clock milliseconds] - $start) / 1000.0}] [route_summary $log]]
-    if {![file exists $report]} {
-      error "$label: the router wrote no report ($report)"
-    }
-    set handle [open $report]
-    set markers [llength [regexp -all -inline {violation type} [read $handle]]]
-    close $handle
-    set violations [detailed_route_num_drvs]
-    if {$markers > 0 || $violations > 0} {
-      error "$label: the route of every net left $violations violations, $markers in $report"
-    }
+    route_every_net $label
   }
 
-  # Check antennas on the new wires. The kit's LEFs carry no antenna rules and it has no diode
-  # cell, so there is nothing to repair with: a violation stops the stage.
+  check_patch_antennas $label
+  return [list [dict size $touched] [dict size $shifted] [dict size $extras]]
+}
+
+# Destroy every signal wire and route the whole die along the guides, as the route stage does
+proc route_every_net {label} {
+  global block out
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    destroy_wire $net
+  }
+  file mkdir $out/reports
+  set report $out/reports/$label.drc.rpt
+  set log $out/reports/$label.route_all.log
+  set start [clock milliseconds]
+  file delete -force $report
+  tee -file $log [list detailed_route -output_drc $report -verbose 1]
+  puts [format "%s detailed route of every net: %.1f s, %s" $label [expr {([clock milliseconds] - $start) / 1000.0}] [route_summary $log]]
+  if {![file exists $report]} {
+    error "$label: the router wrote no report ($report)"
+  }
+  set handle [open $report]
+  set markers [llength [regexp -all -inline {violation type} [read $handle]]]
+  close $handle
+  set violations [detailed_route_num_drvs]
+  if {$markers > 0 || $violations > 0} {
+    error "$label: the route of every net left $violations violations, $markers in $report"
+  }
+}
+
+# Check antennas on the new wires. The kit's LEFs carry no antenna rules and it has no diode
+# cell, so there is nothing to repair with: a violation stops the stage.
+proc check_patch_antennas {label} {
+  global out
   set antennas [check_antennas -report_file $out/reports/$label.antenna.rpt]
   if {$antennas != 0} {
     error "$label: $antennas antenna violations ($out/reports/$label.antenna.rpt)"
   }
-  return [list [dict size $touched] [dict size $shifted] [dict size $extras]]
 }
