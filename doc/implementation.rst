@@ -591,14 +591,26 @@ Register trees and balance
 
 Each tap drives the tree that the builder builds for its column's registers, 156 to 880
 registers depending on the column, two or three buffers deep. Without delay stages, the top's
-registers arrive about 33 ps before the tiles' at every corner, so the balance adds one ``BUFx4``
-stage ahead of every tap. That stage moves SS 30 ps and FF 18 ps, 1.68 times as far at SS, while the offset that it corrects
-is the same at both corners (33 ps), so one stage cannot meet both. A stage whose delay is mostly
-wire would move both corners alike (104 um of M6 reads 15.6 ps at SS and 14.4 ps at FF), but was
-not tried. The balance stops where the worse corner is least apart, which leaves the tiles
-15 ps later than the top's registers at FF and within 1 ps at SS. A later tile costs hold on the
-paths from the spine into the tiles, which had at least 56 ps of hold slack at FF on the lane data
-and 6 ps elsewhere when this trunk was tried with the tiles of release 1.0.
+registers arrive about 33 ps before the tiles' at every corner. The balance may add ``BUFx4``
+stages ahead of every tap, or ahead of every tile pin, and adds one only while the worse corner's
+offset lies outside a window: the top's registers may lead the tiles' by up to
+``trunk_register_lead`` (35 ps), and may not lag them. With the 33 ps lead inside that window the
+balance adds no stage.
+
+The lead is paid at the tiles' boundary. On the first routed top, whose balance had left the
+top's registers 4 ps ahead of the tiles' at SS and 16 ps at FF, the worst hold into a tile's input
+was +28.2 ps at FF and the worst setup from a tile's output +199.3 ps at SS (the routed database
+with its extraction, one corner a session, runs/release-1.1.rst). Leading by 33 ps at both corners
+takes 17 ps more of that hold at FF and 29 ps more of that setup at SS, which leaves about 11 ps
+of hold before the flow's repair. The top's own paths and its ports do not see the lead, since
+the port budgets count from the top's registers.
+
+Sign-off's mean clock arrival of the top counts the top's own registers only, since it leaves the
+blocks' clock pins out, and the port budgets count from that mean. The second attempt at the
+release's 330 ps (runs/top-trunk.rst, Second attempt) added one tap stage, which moves SS 30 ps
+and FF 18 ps, 1.68 times as far at SS, and brought the top's registers to the tiles' within 1 ps
+at SS and 15 ps at FF, at 343.1 ps. The third leaves the stage out: 314.0 ps at SS and 210.0 ps at
+FF at the tree stage, with 1,426 hold cells after the tree against 1,468.
 
 .. list-table:: Mean clock arrival at the tree stage (runs/top-trunk.rst, Second attempt)
    :header-rows: 1
@@ -710,6 +722,29 @@ changed cell that has such a pin (``straddling_nets``). If the router still stop
 the round reads the pins from the router's log, destroys their nets' wires and runs the router
 again in the same session, at most three times, after which the stage stops with the pins' names.
 Each such attempt starts the router again from its pin access and costs as much as the first.
+
+The router runs at most ``patch_route_passes`` (10) passes on a patch; a patch that converged
+took at most 8. If it leaves a violation, the round destroys every signal wire and routes the whole
+die along the guides, as the route stage does, and stops if that leaves a violation too. The
+supply pins are tied as the route stage ties them: ``global_connect`` skips the trunk's cells,
+which are kept from repair, so their supply pins stay open until the finish stage ties them.
+
+On the top of release 1.1 the patch route did not converge, and the rounds now route the whole
+die again unless the level sets ``patch_incremental`` (runs/release-1.1.rst). Two causes were
+seen:
+
+- The routed database, loaded again, already breaks the router's own rules. ``drt::check_drc``
+  on the route stage's ``5_routed.odb`` of release 1.1, before any change, reported 277
+  violations: 166 end-of-line keep-outs, 44 metal spacings, 32 corner spacings, 28 end-of-line
+  spacings and 7 minimum widths, on M1 to M5, each within one net, on nets of the register trees
+  and on signal nets alike. The route stage had ended with none. A patch's router counts them
+  among its own; they are the violations, about 270, that stood through 65 patch passes in three
+  runs, and no pass removed them. A route of every net starts from no wire and does not meet them.
+- The router stopped with DRT-1231 in its third pass, on a pin of an untouched net, in each of
+  five patch runs: four times on the first routed top, on the scan-enable pin of one lane input
+  register (a pin with a single access point), and once on the third attempt's routed top, on the
+  scan input of an arbiter register. Each retry costs the first two passes again, about 20
+  minutes on 12 threads.
 
 The kit's LEFs carry no antenna rules, so ``check_antennas`` (which sign-off runs on the final
 database too) has nothing to find, and the kit has no diode cell to repair with. The round checks

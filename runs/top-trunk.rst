@@ -411,3 +411,35 @@ The first attempt's ``4_cts_tree.odb``, timed with the corrected annotation, rea
 register at 26.8 ps, where its routed top had 31.2 ps of port skew. This attempt's 27.5 ps
 therefore points to about 32 ps after routing, above the specification's 30 ps until the ECO
 stage moves those registers (design review, row K1).
+
+Third attempt
+-------------
+
+Sign-off's mean clock arrival of the top, which the release's 330 ps target reads, counts the top's
+own registers only: its procedure leaves the blocks' clock pins out, so the tiles' registers are
+not in it, and the port budgets count from the same mean. The second attempt's balance added one
+``BUFx4`` stage ahead of every tap to bring the top's registers to the tiles' (round 1 of
+``reports/cts.trunk.txt``); before that stage, the top's registers arrived 32.4 ps before the
+tiles' at SS and 33.3 ps at FF. This attempt lets the top's registers lead the tiles' by up to
+35 ps at every corner (``trunk_register_lead``), so that the balance adds no stage.
+
+The lead costs margin only on the paths across the tiles' edge. On the first routed top, timed from
+its ``5_routed.odb`` with its extraction and the functional constraints, one corner a session, the
+worst hold into a tile's input was +28.2 ps at FF (128 of the 2,064 tile input pins under 40 ps,
+8 under 30 ps, none under 25 ps) and the worst setup from a tile's output +199.3 ps at SS; that
+top's registers were 3.6 ps ahead of the tiles' at SS and 15.8 ps at FF at its tree stage. Leading
+by 33 ps takes about 17 ps of that hold at FF and 29 ps of that setup at SS.
+
+``make cts-top`` at commit ``35483f3``, on the same placement as the second attempt:
+
+.. code-block:: text
+
+   round 0 SS: tile pins 186.1 ps, top registers 314.0 ps, tile registers 346.4 ps, offset -32.4 ps
+   round 0 FF: tile pins 135.9 ps, top registers 210.0 ps, tile registers 243.3 ps, offset -33.3 ps
+   early registers SS: 1312, mean -10.3 ps from the top's mean, from -21.1 to -1.9 ps
+   early registers FF: 1312, mean -5.2 ps from the top's mean, from -14.3 to +2.7 ps
+
+with 1,426 ``HB4xp67`` cells in ``4_cts.odb`` against 1,468 in the second attempt's, counted in
+the database (the table above took 744 from the second attempt's ``RSZ-0032`` line, which is not a
+census), and setup +33.7 ps after the tree against +29.0 ps.
+The figures after routing, repair, ECO and sign-off are in runs/release-1.1.rst.
