@@ -141,7 +141,11 @@ the databases of the first signed-off top, before the ECO stage (runs/top-flat-v
      - +70.4 ps
 
 Through the views, hold reads 9 to 10 ps easier at FF and 18 to 20 ps easier at SS than flat, in
-both directions. Setup at the ports differs for another reason: a flat session counts the port
+both directions, on that top. On release 1.1's databases, whose tile tree is shorter, the 11
+boundary endpoints among flat timing's 20 worst hold paths at FF, all into a tile, read 12.4 to
+14.7 ps easier through the views at FF (runs/release-1.1.rst, The views' optimism, derived
+again); no path out of a tile is among the 20, and the difference out of the tiles was not
+measured again. Setup at the ports differs for another reason: a flat session counts the port
 budgets from the mean clock arrival of the spine's and the tiles' registers together, which lies
 13.5 ps later at SS than the spine's alone, so ``record_ready`` to the output queue reads +4.3 ps
 flat against +16.4 ps at sign-off.
@@ -149,10 +153,20 @@ flat against +16.4 ps at sign-off.
 The top's own repair stage counts the tiles' arcs 6% earlier for hold for this reason, which
 covers the paths out of the tiles, and its ECO stage repairs hold at the tiles' inputs with 10 ps
 more clock uncertainty on their clock pins, which covers the paths into them. On the released
-databases flat timing passes: hold +4.0 ps at FF in the functional mode (+0.7 ps in shift mode,
-on the AHB write data) and setup +0.5 ps at SS (runs/top-eco.rst). If you time the tiles through
-their views, allow 10 ps of hold at FF and 20 ps at SS on every path that starts or ends in a
-tile.
+databases of release 1.0 flat timing passes: hold +4.0 ps at FF in the functional mode (+0.7 ps
+in shift mode, on the AHB write data) and setup +0.5 ps at SS (runs/top-eco.rst); on release
+1.1's, hold +3.5 ps at FF and setup +29.7 ps at SS in both modes (runs/release-1.1.rst). The 10 ps
+at the tiles' pins is about 5 ps short of release 1.1's measured difference into the tiles; flat
+timing passes because the stage also repairs to its own hold margin. If you time the tiles
+through their views, allow 15 ps of hold at FF and 20 ps at SS on every path that starts or ends
+in a tile.
+
+In release 1.1 the top's registers are clocked ahead of the tiles' registers: in flat timing the
+tiles' registers arrive on average 42.0 ps after the spine's at SS and 36.6 ps at FF, against at
+most 30 ps that the tiles' port budgets assume (release 1.0 balanced them). Every path between the
+spine and the tiles passes flat timing in both modes at every corner, tile paths with setup
++185.6 ps at SS, but an integrator who times the top through the tile views alone does not see
+this lead.
 
 Clocks
 ------
@@ -168,13 +182,13 @@ Clocks
    * - ``line_clk``
      - middle of the north edge
      - 1000 ps
-     - 481 / 368 / 304 ps
-     - 26.5 ps (the target is 30 ps)
+     - 309 / 249 / 218 ps (release 1.0: 481 / 368 / 304 ps)
+     - 23.4 ps (release 1.0: 26.5 ps; the target is 30 ps)
    * - ``fabric_clk``
      - east edge
      - 2500 ps (400 MHz)
-     - 178 / 133 / 109 ps
-     - 11.7 ps
+     - 166 / 122 / 98 ps (release 1.0: 178 / 133 / 109 ps)
+     - 11.7 ps in release 1.0; not read again in release 1.1
    * - shift (both clock pins)
      - as above
      - 10000 ps (100 MHz)
@@ -183,7 +197,10 @@ Clocks
 
 The two clocks have no phase relation. Every port budget counts from the mean clock arrival at the
 block's port registers, so you can time the interface from the Liberty view without adding the
-block's insertion delay. In shift mode the tester drives both clock pins at 100 MHz.
+block's insertion delay. The insertion delays above are sign-off's, which count the clock port's
+driving cell; the views' ``.latency`` files, written without it, give ``line_clk`` 287.75 /
+235.60 / 208.74 ps and ``fabric_clk`` 134.66 / 103.41 / 85.82 ps at SS / TT / FF for release 1.1,
+and the tile's views 160.3 / 125.7 / 107.4 ps (199.6 / 150.6 / 122.9 ps in release 1.0). In shift mode the tester drives both clock pins at 100 MHz.
 
 Resets
 ------
@@ -264,10 +281,11 @@ every M9 strap of its own supply under the pad, and feeds those straps at points
 The pad and its vias are not part of the block's GDS, so you must provide them. A single via onto
 one strap per bump would raise the top's drop by about 0.8% of the supply.
 
-At the peak workload (131.8 mW for the block at TT) the top's static drop is 1.14% on VDD and
-1.03% on VSS, and a tile's own is 0.39% and 0.38%. Summed and scaled to 1.25 times the power,
-that is 1.91% and 1.76% of 0.7 V, against 3%. The drop in your grid above the pads comes on top.
-The record is runs/ir-peak.rst, with a map of the drop.
+At the peak workload (116.5 mW for the block at TT in release 1.1) the top's static drop is
+1.27% on VDD and 0.92% on VSS, and a tile's own is 0.38% and 0.35%. Summed and scaled to 1.25
+times the power, that is 2.06% and 1.59% of 0.7 V, against 3% (runs/release-1.1.rst; release
+1.0: 131.8 mW, 1.14% and 1.03%, 1.91% and 1.76%). The drop in your grid above the pads comes on top.
+The map of the drop is release 1.0's, in runs/ir-peak.rst; release 1.1's map was not drawn.
 
 Test
 ----
@@ -310,13 +328,15 @@ used outside shift mode.
 Known limits of this release
 ----------------------------
 
-- Both levels pass the sign-off command, its release bars included, and the project's own checks
-  pass on these databases. ``make signoff`` has not yet been run as one command from an empty
-  ``build/``, so the release is not yet shown to rebuild from scratch (README, Open items).
-- Flat timing passes with little to spare: setup +0.5 ps at SS on ``record_ready`` into the output
-  queue, whose budget a flat session counts from the mean arrival of the spine's and the tiles'
-  registers together, and hold +0.7 ps at FF in shift mode.
-- Hold through the tile's Liberty views is about 10 ps optimistic at FF (section Views).
+- Release 1.1 was rebuilt by one ``make signoff`` from an empty ``build/`` in 2 h 43 min, and
+  both levels pass the sign-off command and every check of the design (runs/release-1.1.rst).
+  One row of the project's target table is open: the tiles' registers arrive 42.0 ps after the
+  spine's at SS in flat timing, against the 30 ps that the tiles' port budgets assume (section
+  How close the views are, and README, Open items).
+- Flat timing passes with little hold to spare: +3.5 ps at FF into the tiles' timestamp and lane
+  input registers (release 1.0: setup +0.5 ps at SS, hold +0.7 ps at FF in shift mode).
+- Hold through the tile's Liberty views is 12 to 15 ps optimistic at FF into the tiles (section
+  How close the views are).
 - The views list VDD and VSS as plain input pins.
 - Current density and dynamic drop are not analysed.
 - DRC is run on the windows that the sign-off command draws, not on the whole die.

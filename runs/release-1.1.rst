@@ -1,48 +1,41 @@
 Release 1.1 build: both levels rebuilt, signed off and measured against release 1.0
 ===================================================================================
 
-A clone of the project in a folder beside the specification's lock (so that sign-off's ``lock``
-check applies), with ``build/`` a link to an empty cache folder, ran ``make signoff
-SIGNOFF_JOBS=12`` on this machine (15 cores, 47 GiB). The run was not one run from an empty
-``build/``, and so does not show the 5-hour target:
+A clone of commit ``e7e1d28`` in a folder beside the specification's lock (so that sign-off's
+``lock`` check applies), with ``build/`` a link to an empty cache folder, ran ``make signoff
+SIGNOFF_JOBS=12`` on this machine (15 cores, 47 GiB) from 10:02:44 to 12:45:37 UTC: 9,773 s,
+2 h 43 min, in one command from an empty ``build/``. No file that the flow, the checks or
+sign-off read differs between ``e7e1d28`` and ``e73b767``, the flow commit of the figures below.
+The command ended with status 2, for two results that it cannot change by itself (section
+Sign-off and section Own checks): the top's ``record`` check, since ``runs/signoff.csv`` held
+release 1.0's top, and one target of the table.
 
-#. 03:57 UTC, commit ``35483f3``: the tile from synthesis to its views, its ``signoff run``
-   (SIGNOFF PASS), and the top from synthesis through routing. The top's repair stage then ran
-   23 minutes, stopped in its patch route with DRT-1231, and was started again on the same pin's
-   net, when the run was stopped (05:51). It was going the way of the earlier patch runs (below).
-#. 05:52 UTC, commit ``e73b767``, which changes only ``flow/patch.tcl`` (which no stage before
-   the repair stage reads): ``make signoff SIGNOFF_JOBS=12`` again in the same clone. The tile's
-   stages and the top's stages up to routing were up to date and did not run again; the top's
-   repair, ECO, finish, GDS and views ran, then both sign-off runs and every own check. The
-   command took 6,914 s and ended with status 2, because one target of the table failed (below).
-
-Every other figure here comes from that second command's results unless a line says otherwise.
-The tile's databases are byte for byte those of runs/tile-clock-tree.rst (``6_final.def`` and
-``views/ltssm_tile_SS.lib`` have the same sha256), routed here on 12 threads instead of 8.
+An earlier build of ``35483f3`` and ``e73b767`` in two commands (03:57 and 05:52 UTC the day
+before, on another machine of the same kind) gave the same figures to the last digit that the
+reports print: the tile's ``6_final.def`` and SS view had the same sha256 then, and the top's
+sign-off figures, census, flat timing and target table below are equal in both builds.
 
 Stage times
 -----------
 
-From each level's ``runtime.txt`` (seconds); the tile's and the top's first stages from the first
-command, the rest from the second:
+From each level's ``runtime.txt`` of the one command (seconds):
 
 .. code-block:: text
 
-   ltssm_tile  synth 45.9, floorplan 7.7, globalplace 112.5, place 20.3, cts 57.1, route 1850.5,
-               finish 48.5, gds 5.5, views 37.2 + 34.1 + 37.5            (2,257 s, 37.6 min)
-   ltssm_top   synth 20.8, floorplan 7.8, globalplace 63.5, place 20.4, cts 85.1, route 2683.3,
-               repair 2406.7 (1 round), eco-extract 26.0, eco-1 2373.9 (no second round needed),
-               finish 58.6, gds 9.2, views 61.3 + 56.0 + 71.3            (7,943 s, 132.4 min)
-   signoff run ltssm_tile 3 jobs beside the top's flow (both commands)
-   signoff run ltssm_top  12 jobs, 1,322 s to its last check (drc), beside the layout checks
-   own checks after both runs: flat timing, scan shift, clock census of both levels, target table
+   ltssm_tile  synth 37.5, floorplan 7.3, globalplace 89.3, place 18.7, cts 46.6, route 1455.1,
+               finish 42.1, gds 4.7, views 27.2 + 27.0 + 29.8               (1,785 s, 29.8 min)
+   ltssm_top   synth 18.0, floorplan 7.2, globalplace 56.0, place 16.8, cts 70.0, route 2303.9,
+               repair 1902.0 (1 round), eco-extract 18.4, eco-1 1954.4 (no second round needed),
+               finish 50.6, gds 8.2, views 38.8 + 39.2 + 40.0               (6,485 s, 108.1 min)
+   signoff run ltssm_tile 3 jobs beside the top's flow, 10:32 to 10:51
+   signoff run ltssm_top  12 jobs beside the layout checks, ended 12:36:39 (drc 786 s)
+   own checks after both runs: flat timing, scan shift, clock census of both levels, target
+               table, ended 12:45:37
 
-The tile's route on 12 threads and the top's route ran beside a 3-thread repair experiment on the
-first routed top for part of their time. The sum of the stages of an uninterrupted run of commit
-``e73b767`` is about 3 h 50 min (tile 38 min, top 132 min, the top's sign-off 22 min, the checks
-after it about 30 min, the tile's sign-off beside the top's flow); that is an estimate from the
-stages' times, not a measured run. In release 1.0 the same command took 6 h 36 min
-(runs/signoff-clean.rst), of which repair 150 min (3 rounds) and ECO 97 min (2 rounds).
+In release 1.0 the same command took 6 h 36 min (runs/signoff-clean.rst), of which repair 150 min
+(3 rounds) and ECO 97 min (2 rounds). Release 1.1's repair and ECO stages take one round each,
+both routing every net again (section The repair and ECO rounds): 63 min together, against
+247 min.
 
 Sign-off
 --------
@@ -51,17 +44,15 @@ Sign-off
 
    ltssm_tile  SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
                levels, faults   (lock 3 of 3, record 23 of 23, drc on 36 of 90 windows)
-   ltssm_top   SIGNOFF FAIL ltssm_top (not signed off): 27 passed; failed: slack, electrical;
-               open: record; not applicable: frozen, antenna, rebuilt, faults
+   ltssm_top   SIGNOFF FAIL ltssm_top (not signed off): 29 passed; failed: record; not applicable:
+               frozen, antenna, rebuilt, faults
 
-The top passed every check of the design; its two failures were the pending rows
-``ltssm_top:slack`` and ``ltssm_top:electrical``, under which nothing failed any more
-("nothing fails under the pending row ...: remove the row"), and ``record`` was open on its
-pending row, since ``runs/signoff.csv`` still held release 1.0's top (cell area 5,294.1 against
-5,865.8 um2, power 116.53 against 131.93 mW, wire 431,230 against 446,730 um). Those three rows
-were removed and the top recorded with ``signoff run signoff/ltssm_top.toml --record`` on the
-same results; the tile was recorded again the same way, and ``--release`` was run on both levels
-(section Record and release runs).
+The top passed every check of the design, its ``lock`` check included. Its one failure was
+``record``: ``runs/signoff.csv`` still held release 1.0's top (cell area 5,294.1 against 5,865.8
+um2, power 116.53 against 131.93 mW, wire 431,230 against 446,730 um), and a first build after a
+change that moves the figures cannot match it. The top was recorded with ``signoff run
+signoff/ltssm_top.toml --record`` on the same results, the tile recorded again the same way, and
+``--release`` was run on both levels (section Record and release runs).
 
 The top's DRC ran on 192 of the die's 957 windows, the tile's on 36 of 90; the other windows were
 not run. LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS deck).
@@ -69,7 +60,7 @@ not run. LVS traced the GDS's metal and vias to the cells' pins (the kit has no 
 Own checks
 ----------
 
-From the second command's output:
+From the command's output:
 
 .. code-block:: text
 
@@ -82,7 +73,8 @@ From the second command's output:
    flat_timing: PASS (setup and hold met in every mode at every corner)
    scan_shift: PASS (both levels, every chain)
    clock census of both final databases: rc 0
-   check_targets: FAIL (23 targets, 1 failed, 1 not run)
+   check_targets: FAIL (23 targets, 1 failed, 0 not run)
+   check_targets: PASS    make signoff from an empty build/: 2.71 h
 
 Flat timing (``build/checks/flat/final/margins.log``):
 
@@ -99,7 +91,9 @@ spine's, at most 30 ps, which the tiles' budgets assume (implementation guide, T
 read 42.0 ps at SS: the third attempt at the top's latency lets the top's registers lead the tiles'
 (below). The paths that the budget stands for pass flat at every corner and mode, with setup
 +185.6 ps on the tiles' paths at SS and hold +3.5 ps at FF, but the budget's 30 ps is not met, and
-the row stands in ``signoff/pending``. The target not run is the 5-hour run.
+the row stands in ``signoff/pending``. Three attempts at the top's latency were made (section
+Latency attempts); the release goes on with this target open.
+
 
 Release 1.0 against release 1.1
 -------------------------------
