@@ -359,4 +359,20 @@ The route stage itself: 11513 1453 853 34 7 4 4 0 violations, 2,683 s; the tile'
 Record and release runs
 -----------------------
 
-See the section of the same name at the end of this record.
+On the same build folder (clone of ``e7e1d28``, ``signoff/pending`` narrowed to the one
+target-table row), each run with its own ``--out``:
+
+.. code-block:: text
+
+   ltssm_tile --record -j 3   SIGNOFF PASS ltssm_tile: 27 passed; not applicable: ..., record
+                              (the tile's row of runs/signoff.csv did not change)
+   ltssm_tile --release -j 3  SIGNOFF PASS ltssm_tile: 28 passed (record 23 of 23), ended 11:59
+   ltssm_top  --record -j 14  SIGNOFF PASS ltssm_top: 29 passed; not applicable: ..., record
+                              ("23 figures were written to runs/signoff.csv"), ended 14:33
+   ltssm_top  --release -j 14 SIGNOFF PASS ltssm_top: 30 passed; not applicable: frozen,
+                              antenna, rebuilt, faults, ended 14:50
+
+The top's row of ``runs/signoff.csv`` changed in cell area (5,865.75 to 5,294.07 um2), power
+(131.93 to 116.533 mW), wire (446,727 to 431,229 um), setup (+16.3 to +30.6 ps) and hold (+4.0
+to +4.6 ps). A clean clone of ``e7e1d28`` passed ``.ci/run`` with an empty HOME, niced, beside
+the top's record and release runs: 13 passed, 0 failed, 1,584 s.

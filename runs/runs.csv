@@ -63,3 +63,5 @@ ci-clean-clone-8b7c520,both,ci,,,,,,,clean clone of 8b7c520 with an empty HOME: 
 release-1.1-build-tile,ltssm_tile,signoff,39.2,0.0,9.2,,0,4851.6,make signoff SIGNOFF_JOBS=12 from an empty build/ in a clean clone of e7e1d28 beside the lock: tile SIGNOFF PASS (28 passed); 34414 cells; 998 HB4xp67 hold buffers; mean arrival 160.3 ps SS in the views; 12.09 mW at the peak window (runs/release-1.1.rst)
 release-1.1-build-top,ltssm_top,signoff,30.6,0.0,4.6,,0,5294.1,same command: 9773 s from an empty build/; top failed only record (runs/signoff.csv held release 1.0's top); 33008 cells; 2697 HB4xp67 hold buffers; mean arrival 309.2 ps SS; port skew 23.4 ps; 116.53 mW; IR 2.062% VDD at 1.25 times; flat timing setup +29.7 SS hold +3.5 FF; target table 1 of 23 failed (tiles' registers 42.0 ps after the spine's against 30)
 release-1.1-views-vs-flat,ltssm_top,signoff,,,3.5,,,,the 11 boundary endpoints among flat timing's 20 worst hold paths at FF timed again through the tile views at FF on the same netlist and extraction: the views read 12.4 to 14.7 ps easier into the tiles (9 to 10 ps on release 1.0's first top)
+release-1.1-record-release,both,signoff,30.6,0.0,4.6,,0,5294.1,on the release-1.1 build: tile --record and --release SIGNOFF PASS; top --record SIGNOFF PASS (23 figures written to runs/signoff.csv) and --release SIGNOFF PASS (30 passed)
+ci-clean-clone-e7e1d28,both,ci,,,,,,,clean clone of e7e1d28 with an empty HOME: .ci/run 13 of 13 in 1584 s (niced) beside the top's record and release runs on 14 jobs

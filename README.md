@@ -15,7 +15,7 @@ in a clean clone of commit `e7e1d28` laid beside the specification's lock so tha
 check applies, rebuilt both levels in 2 h 43 min (runs/release-1.1.rst). Every check of the design
 passed at both levels; the tile's run said SIGNOFF PASS, and the top's run failed only `record`,
 since `runs/signoff.csv` still held release 1.0's top. Both levels were then recorded with `signoff
-run --record` and run with `--release` on the same results (runs/release-1.1.rst, Record and
+run --record` (SIGNOFF PASS) and passed `signoff run --release` (SIGNOFF PASS) on the same results (runs/release-1.1.rst, Record and
 release runs). Every own check passes except one row of the target table: the tiles' registers
 arrive 42.0 ps after the spine's at SS in flat timing, against the 30 ps that the tiles' port
 budgets assume, while every path between them passes flat timing (`signoff/pending`). The figures
@@ -126,7 +126,7 @@ the whole die again, and 2 h 43 min with release 1.1's (runs/release-1.1.rst): t
 the top 108 min, of which 38 in its route stage and 32 each in one repair round and one ECO round,
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
-1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv).
+1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), and a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
