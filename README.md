@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top of release 1.1, M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.1 is built and signed off at both levels; one target of its table stays open
+**Status: release 1.1 (commit `8eceb11`) is built and signed off at both levels; one target of its table stays open
 after three attempts (Open items).** One `make signoff SIGNOFF_JOBS=12` from an empty `build/`,
 in a clean clone of commit `e7e1d28` laid beside the specification's lock so that sign-off's lock
 check applies, rebuilt both levels in 2 h 43 min (runs/release-1.1.rst). Every check of the design
@@ -27,13 +27,13 @@ of release 1.1 come from that build of `e7e1d28`, whose flow, constraints and ch
 | Release | Commit | What changed, and why |
 |---|---|---|
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
-| 1.1 | RELEASE_COMMIT (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
+| 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`:
 
 ```
-git worktree add ../coquimbo-1.1 RELEASE_COMMIT
+git worktree add ../coquimbo-1.1 8eceb11
 cd ../coquimbo-1.1 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.0 f7ddcd7
 cd ../coquimbo-1.0 && make signoff SIGNOFF_JOBS=12
