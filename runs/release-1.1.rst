@@ -75,6 +75,8 @@ From the command's output:
    clock census of both final databases: rc 0
    check_targets: FAIL (23 targets, 1 failed, 0 not run)
    check_targets: PASS    make signoff from an empty build/: 2.71 h
+   check_targets: static IR drop at 1.25 times peak: VDD 2.062% (tile 0.38%, top 1.27% at peak),
+                  VSS 1.587% (tile 0.35%, top 0.92% at peak), against 3%: PASS
 
 Flat timing (``build/checks/flat/final/margins.log``):
 
@@ -174,6 +176,11 @@ build; the tile's are those of runs/tile-clock-tree.rst.
      -
      - +0.5 ps / +4.0 ps (+16.3 / +4.0 with the budgets of runs/flat-timing-budgets.rst)
      - +29.7 ps / +3.5 ps
+
+SLVT share, counted in each level's ``6_final.def`` of this build over the components less fill,
+tap and decap cells (an awk count, not a sign-off figure): tile 1,146 of 34,414 (3.3%), top 82 of
+33,016 (0.2%), against the specification's 35%. The census's clock buffers of the tile are SLVT
+``BUFx12f``; the other SLVT cells were not split by kind.
 
 Over the block, hold buffers went from 8 x 4,025 + 10,473 = 42,673 to 8 x 998 + 2,697 = 10,681.
 The top's IR drop at peak rose from 1.14% to 1.27% on VDD with 15.4 mW less power; the map was not

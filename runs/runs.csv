@@ -60,8 +60,8 @@ ci-clean-clone-49de21e,both,ci,,,,,,,clean clone of 49de21e with an empty HOME: 
 top-rebuild-1.1,ltssm_top,route,24.7,0.0,-3.2,0,0,5337.4,top rebuilt on the release 1.1 tile through routing (make route-top at af2bd02's flow): sign-off timing on 5_routed mean clock arrival 341.1 ps SS (481.2 in 1.0) and port skew 31.2 ps; 1954 HB4xp67 hold buffers; repair stage's first run stopped at 253 router spacing violations on clock nets destroyed as straddling (fixed in eaf880e)
 top-trunk-second,ltssm_top,cts,29.0,0.0,5.0,0,,5169.1,second attempt at the top's 330 ps (make cts-top at e478f17 on the first routed top's placement): trunk annotation with the pi model in the timer's order and wires fitted to that top's extraction (tile pins 183.8 ps SS / 134.4 FF against 180.0 / 141.3 extracted; before 173.2 / 122.0); no dummy loads; BUFx12f leaves of 20 registers; top mean 343.1 / 226.9 (first attempt's estimate 329.8 / 213.6 and routed 341.1 / 236.2); 744 hold buffers after the tree (911); 31786 cells; port registers at most 27.5 ps from the mean at SS; global route 0 overflow with the trunk on M6 and M7; not routed in detail
 ci-clean-clone-8b7c520,both,ci,,,,,,,clean clone of 8b7c520 with an empty HOME: .ci/run 13 of 13 in 1168 s on CI_JOBS=4 (niced) beside the top's repair stage on 12 threads
-release-1.1-build-tile,ltssm_tile,signoff,39.2,0.0,9.2,,0,4851.6,make signoff SIGNOFF_JOBS=12 from an empty build/ in a clean clone of e7e1d28 beside the lock: tile SIGNOFF PASS (28 passed); 34414 cells; 998 HB4xp67 hold buffers; mean arrival 160.3 ps SS in the views; 12.09 mW at the peak window (runs/release-1.1.rst)
-release-1.1-build-top,ltssm_top,signoff,30.6,0.0,4.6,,0,5294.1,same command: 9773 s from an empty build/; top failed only record (runs/signoff.csv held release 1.0's top); 33008 cells; 2697 HB4xp67 hold buffers; mean arrival 309.2 ps SS; port skew 23.4 ps; 116.53 mW; IR 2.062% VDD at 1.25 times; flat timing setup +29.7 SS hold +3.5 FF; target table 1 of 23 failed (tiles' registers 42.0 ps after the spine's against 30)
+release-1.1-build-tile,ltssm_tile,signoff,39.2,0.0,9.2,,0,4851.6,make signoff SIGNOFF_JOBS=12 from an empty build/ in a clean clone of e7e1d28 beside the lock: tile SIGNOFF PASS (28 passed); 34414 cells; 998 HB4xp67 hold buffers; mean arrival 160.3 ps SS in the views; 12.09 mW at the peak window; SLVT 1146 of 34414 cells (runs/release-1.1.rst)
+release-1.1-build-top,ltssm_top,signoff,30.6,0.0,4.6,,0,5294.1,same command: 9773 s from an empty build/; top failed only record (runs/signoff.csv held release 1.0's top); 33008 cells; 2697 HB4xp67 hold buffers; mean arrival 309.2 ps SS; port skew 23.4 ps; 116.53 mW; IR 2.062% VDD and 1.587% VSS at 1.25 times; SLVT 82 of 33016 cells; flat timing setup +29.7 SS hold +3.5 FF; target table 1 of 23 failed (tiles' registers 42.0 ps after the spine's against 30)
 release-1.1-views-vs-flat,ltssm_top,signoff,,,3.5,,,,the 11 boundary endpoints among flat timing's 20 worst hold paths at FF timed again through the tile views at FF on the same netlist and extraction: the views read 12.4 to 14.7 ps easier into the tiles (9 to 10 ps on release 1.0's first top)
 release-1.1-record-release,both,signoff,30.6,0.0,4.6,,0,5294.1,on the release-1.1 build: tile --record and --release SIGNOFF PASS; top --record SIGNOFF PASS (23 figures written to runs/signoff.csv) and --release SIGNOFF PASS (30 passed)
 ci-clean-clone-e7e1d28,both,ci,,,,,,,clean clone of e7e1d28 with an empty HOME: .ci/run 13 of 13 in 1584 s (niced) beside the top's record and release runs on 14 jobs

@@ -95,7 +95,7 @@ target table of that `make signoff`.
 | Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 41,606 routed | 26,934 synthesized, 33,008 routed, 5,294.1 um2 (5,865.8 in 1.0) | runs/release-1.1.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 67.8% routed in the outline frozen at 58%, 1.20 | 63.9% routed, same outline | runs/tile-clock-tree.rst |
 | Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | runs/release-1.1.rst |
-| SLVT share | at most 35% | tile 0.4%, top 0.5% | tile 2.0%, top 0.8% routed | runs/tile-clock-tree.rst, runs/top-rebuild-1.1.rst |
+| SLVT share | at most 35% | tile 0.4%, top 0.5% | tile 3.3% (1,146 of 34,414 cells), top 0.2% (82 of 33,016) in the final databases | runs/release-1.1.rst |
 | Coverage | 90% of lines and branches | tile 99.3% and 98.5%; top 98.97% and 98.14% | the same bench and RTL | runs/top-eco.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at both levels | the same bench and RTL | runs/top-eco.rst |
 | Static IR drop | 3% per rail at 1.25 times peak power (tile 0.6%, top 1.8% at peak) | tile 0.394% VDD; top 1.14% VDD, 1.03% VSS; 1.91% and 1.76% at 1.25 times | tile 0.38% VDD, 0.35% VSS; top 1.27% VDD, 0.92% VSS; 2.06% and 1.59% at 1.25 times | runs/ir-peak.rst, runs/release-1.1.rst |
