@@ -65,3 +65,4 @@ release-1.1-build-top,ltssm_top,signoff,30.6,0.0,4.6,,0,5294.1,same command: 977
 release-1.1-views-vs-flat,ltssm_top,signoff,,,3.5,,,,the 11 boundary endpoints among flat timing's 20 worst hold paths at FF timed again through the tile views at FF on the same netlist and extraction: the views read 12.4 to 14.7 ps easier into the tiles (9 to 10 ps on release 1.0's first top)
 release-1.1-record-release,both,signoff,30.6,0.0,4.6,,0,5294.1,on the release-1.1 build: tile --record and --release SIGNOFF PASS; top --record SIGNOFF PASS (23 figures written to runs/signoff.csv) and --release SIGNOFF PASS (30 passed)
 ci-clean-clone-e7e1d28,both,ci,,,,,,,clean clone of e7e1d28 with an empty HOME: .ci/run 13 of 13 in 1584 s (niced) beside the top's record and release runs on 14 jobs
+ci-clean-clone-f1652c3,both,ci,,,,,,,clean clone of f1652c3 with an empty HOME on an otherwise idle machine: .ci/run 13 of 13 in 716 s
