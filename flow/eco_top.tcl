@@ -25,6 +25,15 @@ set eco_port_window 25.0
 set eco_leaf_window 12.0
 # Farthest leaf buffer from a moved register (um, Manhattan)
 set eco_rehang_reach 40.0
+# A tap of the clock trunk whose port registers reach beyond eco_port_window gets its delay stage
+# resized, taken out or doubled, where that brings the farthest port register nearer the mean by at
+# least this (ps)
+set eco_tap_gain 2.0
+# The sizes and Vts that a tap's delay stage may take
+set eco_stage_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Most registers that one leaf may take from others: its buffer was sized for the tree builder's
+# cluster, and 63 registers more on one leaf broke the clock slew limit (191 ps at TT)
+set eco_leaf_room 4
 # Hold uncertainty added at the tiles' clock pins (ps): the views' optimism at FF into the tiles,
 # 12.4 to 14.7 ps on the worst boundary paths of release 1.1's shorter tile tree
 set eco_tile_hold_margin 15.0
@@ -257,9 +266,289 @@ proc clock_signature {net} {
   }
 }
 
+# The trunk's tap that a clock net hangs from, up the tree through buffers, inverters and clock
+# gates; "" if it hangs from none
+proc clock_tap {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clk_trunk_(tap|early)[0-9]+$} [$inst getName]]} {
+      return $inst
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Clock arrival at a pin of the tree at a corner, midway between early and late, in ps
+proc pin_arrival {iterm corner} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  set value ""
+  dict for {clock values} $found {
+    if {[dict exists $values $corner]} {
+      set value [dict get $values $corner]
+    }
+  }
+  if {$value eq ""} {
+    error "eco: no clock arrival at $name at $corner"
+  }
+  return [expr {$value * 1e12}]
+}
+
+# The delay stage that the trunk balance put ahead of a tap, if the tap is its only load
+proc tap_stage {tap} {
+  set net [[$tap findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1 || ![regexp {^clk_(tap|early|eco)_delay} [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# The farthest port register from the mean clock arrival at the worst corner (ps), timed anew
+proc port_farthest {registers} {
+  global corners
+  set times [register_arrivals]
+  set means [mean_arrivals]
+  set far 0.0
+  foreach corner $corners {
+    set mean [dict get $means $corner]
+    foreach register $registers {
+      set far [expr {max($far, abs([dict get $times $register $corner] - $mean))}]
+    }
+  }
+  return $far
+}
+
+# One edit of the stage ahead of a tap, or its undoing. An edit is a list: swap MASTER, remove, or
+# add MASTER. Returns what undoes it.
+proc tap_edit {tap edit} {
+  global block
+  set input [$tap findITerm A]
+  switch -- [lindex $edit 0] {
+    swap {
+      set stage [tap_stage $tap]
+      set old [[$stage getMaster] getName]
+      $stage swapMaster [[ord::get_db] findMaster [lindex $edit 1]]
+      return [list swap $old]
+    }
+    remove {
+      # The stage stays, without its load, until the edit is kept
+      set stage [tap_stage $tap]
+      set mid [$input getNet]
+      $input disconnect
+      $input connect [[$stage findITerm A] getNet]
+      return [list reconnect $mid]
+    }
+    reconnect {
+      $input disconnect
+      $input connect [lindex $edit 1]
+      return {}
+    }
+    add {
+      set up [$input getNet]
+      set name "clk_eco_delay_[$tap getName]"
+      set master [[ord::get_db] findMaster [lindex $edit 1]]
+      set stage [odb::dbInst_create $block $master $name]
+      set micron [$block getDbUnitsPerMicron]
+      lassign [location $input] x y
+      set core [$block getCoreArea]
+      set x0 [expr {[$core xMin] / double($micron)}]
+      set y0 [expr {[$core yMin] / double($micron)}]
+      set x [expr {$x0 + round(($x - $x0) / 0.054) * 0.054}]
+      set y [expr {$y0 + round(($y - $y0) / 0.27) * 0.27}]
+      $stage setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $stage setPlacementStatus PLACED
+      set mid [odb::dbNet_create $block "${name}_out"]
+      $mid setSigType CLOCK
+      $input disconnect
+      $input connect $mid
+      [$stage findITerm A] connect $up
+      [$stage findITerm Y] connect $mid
+      return [list drop $stage $mid $up]
+    }
+    drop {
+      lassign [lrange $edit 1 end] stage mid up
+      $input disconnect
+      $input connect $up
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $mid
+      return {}
+    }
+  }
+  error "eco: no tap edit [lindex $edit 0]"
+}
+
+# Whole taps first. Each tap of the clock trunk whose port registers reach beyond the window tries
+# the stage ahead of it in other sizes and Vts, without it, and with one more stage, timed anew each
+# time; the edit that brings the farthest port register of the whole clock nearest the mean, by at
+# least eco_tap_gain, stays. A tap's edit moves every register under it alike, so no leaf's load
+# changes; it moves the mean too, which the timing of each edit includes. Returns the nets changed.
+proc retime_taps {} {
+  global out corners eco_port_window eco_tap_gain eco_stage_masters block trunk_delay_buffer
+  set times [register_arrivals]
+  set means [mean_arrivals]
+  set report [open $out/eco/taps.txt w]
+  set registers [port_registers $times]
+
+  # The port registers under each tap
+  set groups {}
+  foreach name $registers {
+    set inst [$block findInst [file dirname $name]]
+    set tap [clock_tap [[$inst findITerm CLK] getNet]]
+    if {$tap ne ""} {
+      dict lappend groups [$tap getName] $name
+    }
+  }
+  proc group_farthest {group times means} {
+    global corners
+    set far 0.0
+    foreach corner $corners {
+      foreach register $group {
+        set far [expr {max($far, abs([dict get $times $register $corner] - [dict get $means $corner]))}]
+      }
+    }
+    return $far
+  }
+  set order [lsort -real -decreasing -index 1 [lmap name [dict keys $groups] {list $name [group_farthest [dict get $groups $name] $times $means]}]]
+  set farthest [port_farthest $registers]
+  puts $report [format "before: farthest port register %.1f ps from the mean" $farthest]
+
+  set nets {}
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set tap [$block findInst $name]
+    set group [dict get $groups $name]
+    set times [register_arrivals]
+    set means [mean_arrivals]
+    set own [group_farthest $group $times $means]
+    if {$own <= $eco_port_window} {
+      puts $report [format "%s: %d port registers, farthest %.1f ps: kept" $name [llength $group] $own]
+      continue
+    }
+    # Free the trunk's cells and nets for the trials
+    set stage [tap_stage $tap]
+    set kept {}
+    set objects [list $tap [[$tap findITerm A] getNet]]
+    if {$stage ne ""} {
+      lappend objects $stage [[$stage findITerm A] getNet]
+    }
+    foreach object $objects {
+      if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend kept $object
+      }
+    }
+    set trials {}
+    if {$stage ne ""} {
+      foreach master $eco_stage_masters {
+        if {$master ne [[$stage getMaster] getName]} {
+          lappend trials [list swap $master]
+        }
+      }
+      lappend trials remove
+    }
+    lappend trials [list add $trunk_delay_buffer]
+    set best ""
+    set best_far $farthest
+    set tried {}
+    foreach trial $trials {
+      set undo [tap_edit $tap $trial]
+      set far [port_farthest $registers]
+      lappend tried [format "%s %.1f" [join $trial] $far]
+      tap_edit $tap $undo
+      if {$far < $best_far - $eco_tap_gain} {
+        set best $trial
+        set best_far $far
+      }
+    }
+    set line [format "%s: %d port registers, farthest %.1f ps; the clock's farthest %.1f ps; tried %s" $name [llength $group] $own $farthest [join $tried ", "]]
+    if {$best eq ""} {
+      puts $report "$line: kept"
+    } else {
+      set undo [tap_edit $tap $best]
+      set farthest $best_far
+      puts $report [format "%s: %s, the clock's farthest then %.1f ps" $line [join $best] $farthest]
+      set up [[$tap findITerm A] getNet]
+      dict set nets [$up getName] $up
+      switch -- [lindex $best 0] {
+        remove {
+          # The stage goes with its output net
+          set mid [lindex $undo 1]
+          set ::patch_placed [lsearch -all -inline -not -exact $::patch_placed $stage]
+          set kept [lsearch -all -inline -not -exact $kept $stage]
+          foreach iterm [$stage getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+              $iterm disconnect
+            }
+          }
+          odb::dbInst_destroy $stage
+          $mid setDoNotTouch 0
+          odb::dbNet_destroy $mid
+        }
+        add {
+          lappend kept [lindex $undo 1] [lindex $undo 2]
+          dict set nets [[lindex $undo 3] getName] [lindex $undo 3]
+        }
+        swap {
+          dict set nets [[[$stage findITerm A] getNet] getName] [[$stage findITerm A] getNet]
+        }
+      }
+    }
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+  }
+
+  if {[dict size $nets]} {
+    # A pin that joins or leaves a net can take the net's extracted parasitics with it: read the
+    # extraction again, which has each moved pin beside the pin whose place it takes, and report
+    load_parasitics $::spef
+    set times [register_arrivals]
+    set means [mean_arrivals]
+    dict for {name group} $groups {
+      set spans {}
+      foreach corner $corners {
+        set offsets [lmap register $group {expr {[dict get $times $register $corner] - [dict get $means $corner]}}]
+        lappend spans [format "%s %+.1f to %+.1f" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      }
+      puts $report [format "after: %s: %s" $name [join $spans ", "]]
+    }
+  }
+  close $report
+  puts [exec cat $out/eco/taps.txt]
+  return [dict values $nets]
+}
+
 # Move the port registers outside the window to a leaf near the mean. Returns the nets changed.
 proc rehang_port_registers {} {
-  global out corners eco_port_window eco_leaf_window eco_rehang_reach block
+  global out corners eco_port_window eco_leaf_window eco_rehang_reach eco_leaf_room block
   set times [register_arrivals]
   set means [mean_arrivals]
   set report [open $out/eco/rehang.txt w]
@@ -293,6 +582,7 @@ proc rehang_port_registers {} {
 
   set moved {}
   set nets {}
+  set taken {}
   foreach name [port_registers $times] {
     set far 0
     foreach corner $corners {
@@ -311,6 +601,7 @@ proc rehang_port_registers {} {
     dict for {leaf entry} $leaves {
       lassign $entry net driver sinks
       if {$net eq $from} continue
+      if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_leaf_room} continue
       lassign [location $driver] lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$distance > $eco_rehang_reach || $distance >= $best_distance} continue
@@ -331,7 +622,7 @@ proc rehang_port_registers {} {
     }
     set offsets [join [lmap corner $corners {format "%s %+.1f" $corner [expr {[dict get $times $name $corner] - [dict get $means $corner]}]}] ", "]
     if {$best eq ""} {
-      puts $report [format "%s on %s (%s): no leaf of its branch within %.0f um" $name [$from getName] $offsets $eco_rehang_reach]
+      puts $report [format "%s on %s (%s): no leaf of its branch with room within %.0f um" $name [$from getName] $offsets $eco_rehang_reach]
       continue
     }
     lassign [dict get $leaves $best] net driver sinks
@@ -342,6 +633,7 @@ proc rehang_port_registers {} {
     }] ", "]
     $clock_pin disconnect
     $clock_pin connect $net
+    dict incr taken $best
     dict set nets [$from getName] $from
     dict set nets [$net getName] $net
     lappend moved $name
@@ -412,8 +704,11 @@ proc eco_round {round} {
 
   set rehung {}
   if {$round == 1} {
+    timed "$label retime taps" {
+      set retimed [retime_taps]
+    }
     timed "$label move port registers" {
-      set rehung [rehang_port_registers]
+      set rehung [concat $retimed [rehang_port_registers]]
     }
   }
 
