@@ -765,15 +765,31 @@ ECO of the top
 ~~~~~~~~~~~~~~
 
 The top's last stage before the final database is an ECO on the repaired top
-(``flow/eco_top.tcl``, ``make eco-top``). It makes two changes that only the extracted top shows:
+(``flow/eco_top.tcl``, ``make eco-top``). It makes three changes that only the extracted top
+shows:
 
-- A port register whose clock arrives more than 25 ps from the mean arrival at some corner moves
-  to the nearest leaf, within 40 um, of the same branch (behind the same clock gate, with the same
-  polarity) whose registers arrive within 12 ps of the mean at every corner; a leaf left without
-  loads goes with its buffer. The tree builder hangs a port register on whatever leaf lies near
-  it, and on the first signed-off top a leaf at the end of a long branch put a lane input
-  register of tile 4 36.5 ps after the mean at SS against the specification's 30 ps, while
-  another held one register of tile 0 29.8 ps before it.
+- Whole taps first. Every register of the top hangs from one tap of the clock trunk, and each tap
+  has the delay stage that the trunk's balance put ahead of it (``clk_tap_delay*``,
+  ``clk_early_delay*``). Where a tap's port registers reach more than 25 ps from the mean arrival
+  at some corner, the stage tries that stage in eight sizes and Vts (``BUFx2`` to ``BUFx12f``, L
+  and SL), without it, and with a second stage, timing the clock anew after each trial, and keeps
+  the trial that brings the farthest port register of the whole clock nearest the mean, if it
+  gains at least 2 ps. The taps are tried in order of their farthest port register, each only if
+  it is still beyond 25 ps. Retiming a tap moves every register under it alike, so no leaf's load
+  changes, and the mean moves with it, which each trial's timing includes. On release 1.2's first
+  top the output queue's tap was 22.5 to 32.7 ps late at SS and two early taps 20.7 to 31.0 ps
+  early; the sizes of the stage gained at most 6 ps, and taking it out moved the tap's registers
+  about 57 ps and the mean 10.5 ps, which left every port register within 24.1 ps of the mean
+  (``eco/taps.txt``; runs/release-1.2.rst).
+- A port register still more than 25 ps from the mean at some corner moves to the nearest leaf,
+  within 40 um, of the same branch (behind the same clock gate, with the same polarity) whose
+  registers arrive within 12 ps of the mean at every corner and which has taken fewer than 4
+  registers from other leaves; a leaf left without loads goes with its buffer. The tree builder
+  hangs a port register on whatever leaf lies near it, and on the first signed-off top a leaf at
+  the end of a long branch put a lane input register of tile 4 36.5 ps after the mean at SS
+  against the specification's 30 ps, while another held one register of tile 0 29.8 ps before
+  it. Without the bound, release 1.2's first top moved 165 registers, 63 of them onto one
+  ``BUFx12f`` leaf, whose clock slew then read 191 ps at TT against sign-off's 60 ps.
 - The tiles' clock pins get 15 ps more hold uncertainty than the constraints give (23 ps for 8),
   and their setup uncertainty as it stands, since a pin's uncertainty replaces its clock's. Hold
   at a tile's input reads easier through the views than in flat timing at FF: about 10 ps on
@@ -798,10 +814,12 @@ the tiles' edge than flat timing of both netlists does. The derate is read from 
 of every net on a tile pin is left out of both sessions, because flat timing's estimate keeps only
 the tile's half of such a net.
 
-The windows, the reach and the margin are set at the top of ``flow/eco_top.tcl``. Then the stage
-repairs and patches the routing as a repair round does. The moved registers' old and new clock
-nets are routed again with the nets on changed cells, and so is the net that fed a removed leaf
-buffer.
+The windows, the reach, the leaf's bound, the stage's sizes and the margin are set at the top of
+``flow/eco_top.tcl``. Then the stage repairs and patches the routing as a repair round does. The
+retimed taps' input nets, the moved registers' old and new clock nets are routed again with the
+nets on changed cells, and so is the net that fed a removed leaf buffer. After the taps are
+retimed the extraction is read again, since a pin that joins or leaves a net can take the net's
+parasitics with it; each moved pin sits beside the pin whose place it takes.
 
 Each round runs in an OpenROAD session of its own (``ECO_ROUND``, set by make), because a second
 round in the same session stopped in ``repair_design`` on a net whose global route reached one of
@@ -812,7 +830,8 @@ left a miss: a moved register's new clock wire is not extracted until the patch 
 arrival reads a few picoseconds early in the round that moves it, and hold on its inputs can need
 the second round. Each round writes ``eco/round<N>.odb`` before its extraction, then
 ``eco/round<N>.spef`` and ``eco/round<N>.misses``, the number of corners and limits still missed.
-``build/ltssm_top/eco/`` also holds the moves (``rehang.txt``) and the port registers' spread
+``build/ltssm_top/eco/`` also holds the taps' trials (``taps.txt``), the moves (``rehang.txt``)
+and the port registers' spread
 before and after each round. With ``ECO_DRY=1`` a round stops after its repairs and reports the
 timing that it estimates, without writing anything.
 

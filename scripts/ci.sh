@@ -47,9 +47,17 @@ check() {
   rm -f "$log"
 }
 
+# The mutants of the changed logic run on their own cores alongside the top's function checks, the
+# longest step; their log is printed and counted once both are done
+mkdir -p build/ci
+make check-changed-logic > build/ci/changed_logic.log 2>&1 &
+changed_logic=$!
+
 check lock signoff lock
 check top-function signoff run signoff/ltssm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$jobs"
-check changed-logic make check-changed-logic
+wait "$changed_logic"
+changed_logic_status=$?
+check changed-logic bash -c "cat build/ci/changed_logic.log; exit $changed_logic_status"
 check tile-function signoff run signoff/ltssm_tile.toml --only lock,design --out build/ci/tile_function -j "$jobs"
 check tile-flow make ci-flow
 check tile-early signoff run signoff/ltssm_tile.toml --early build/ltssm_tile/3_globalplace.odb --out build/ci/tile_early -j "$jobs"
