@@ -25,12 +25,12 @@ set eco_port_window 25.0
 set eco_leaf_window 12.0
 # Farthest leaf buffer from a moved register (um, Manhattan)
 set eco_rehang_reach 40.0
-# A tap of the clock trunk whose port registers reach beyond eco_port_window gets its delay stage
-# resized, taken out or doubled, where that brings the farthest port register nearer the mean by at
-# least this (ps)
-set eco_tap_gain 2.0
-# The sizes and Vts that a tap's delay stage may take
-set eco_stage_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The sizes and Vts that a tap's delay stage may take: on release 1.2's first top the output queue's
+# tap read 29.5, 28.1, 28.1, 27.9, 29.3, 26.8 and 26.9 ps with BUFx2, BUFx6f and BUFx12f in L, and
+# BUFx2, BUFx4, BUFx6f and BUFx12f in SL, against 32.7 ps with the trunk's BUFx4 in L
+set eco_stage_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The retiming of taps weighs each port register's distance from the mean beyond this (ps)
+set eco_tap_aim 15.0
 # Most registers that one leaf may take from others: its buffer was sized for the tree builder's
 # cluster, and 63 registers more on one leaf broke the clock slew limit (191 ps at TT)
 set eco_leaf_room 4
@@ -331,23 +331,71 @@ proc tap_stage {tap} {
   return $inst
 }
 
-# The farthest port register from the mean clock arrival at the worst corner (ps), timed anew
-proc port_farthest {registers} {
-  global corners
+# Where the port registers lie against the mean clock arrival, timed anew: the farthest at the
+# worst corner (ps), the sum over registers and corners of the square of each one's distance beyond
+# eco_tap_aim, and the arrivals and means
+proc port_state {registers} {
+  global corners eco_tap_aim
   set times [register_arrivals]
   set means [mean_arrivals]
   set far 0.0
+  set sum 0.0
   foreach corner $corners {
     set mean [dict get $means $corner]
     foreach register $registers {
-      set far [expr {max($far, abs([dict get $times $register $corner] - $mean))}]
+      set distance [expr {abs([dict get $times $register $corner] - $mean)}]
+      set far [expr {max($far, $distance)}]
+      if {$distance > $eco_tap_aim} {
+        set sum [expr {$sum + ($distance - $eco_tap_aim) ** 2}]
+      }
+    }
+  }
+  return [dict create far $far sum $sum times $times means $means]
+}
+
+# The farthest of a group of registers from the mean at the worst corner (ps)
+proc group_farthest {group times means} {
+  global corners
+  set far 0.0
+  foreach corner $corners {
+    foreach register $group {
+      set far [expr {max($far, abs([dict get $times $register $corner] - [dict get $means $corner]))}]
     }
   }
   return $far
 }
 
-# One edit of the stage ahead of a tap, or its undoing. An edit is a list: swap MASTER, remove, or
-# add MASTER. Returns what undoes it.
+# The round's extraction with instances renamed in its name map (a dict from the old name to the
+# new), written to eco/taps.spef, and read into every corner. A stage taken out gives its name to
+# its tap: the tap's input then sits where the stage's input sat on the trunk's net, and without
+# the rename the timer reads that pin with no wire and the trunk's slew at its driver, which on
+# release 1.2's first top estimated the tap 57 ps earlier where the routed top read 23 ps.
+proc load_renamed {renames} {
+  global out
+  if {![dict size $renames]} {
+    load_parasitics $::spef
+    return
+  }
+  set handle [open $::spef]
+  set text [read $handle]
+  close $handle
+  dict for {old new} $renames {
+    set quoted [regsub -all {[][\\*.+?(){}^$|]} $old {\\&}]
+    if {[regsub -line "^(\\*\[0-9\]+) $quoted\$" $text "\\1 $new" text] != 1} {
+      error "eco: $old is not once in the name map of $::spef"
+    }
+  }
+  set path $out/eco/taps.spef
+  set handle [open $path.tmp w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $path.tmp $path
+  load_parasitics $path
+}
+
+# One edit of a tap, or its undoing: swap MASTER (the stage ahead of the tap), remove (the stage,
+# which stays placed without its pins until the edit is kept), add MASTER (a stage ahead of the
+# tap's stage). Returns what undoes it.
 proc tap_edit {tap edit} {
   global block
   set input [$tap findITerm A]
@@ -359,16 +407,19 @@ proc tap_edit {tap edit} {
       return [list swap $old]
     }
     remove {
-      # The stage stays, without its load, until the edit is kept
       set stage [tap_stage $tap]
       set mid [$input getNet]
+      set up [[$stage findITerm A] getNet]
+      [$stage findITerm A] disconnect
       $input disconnect
-      $input connect [[$stage findITerm A] getNet]
-      return [list reconnect $mid]
+      $input connect $up
+      return [list restore $stage $mid $up]
     }
-    reconnect {
+    restore {
+      lassign [lrange $edit 1 end] stage mid up
       $input disconnect
-      $input connect [lindex $edit 1]
+      $input connect $mid
+      [$stage findITerm A] connect $up
       return {}
     }
     add {
@@ -405,17 +456,20 @@ proc tap_edit {tap edit} {
   error "eco: no tap edit [lindex $edit 0]"
 }
 
-# Whole taps first. Each tap of the clock trunk whose port registers reach beyond the window tries
-# the stage ahead of it in other sizes and Vts, without it, and with one more stage, timed anew each
-# time; the edit that brings the farthest port register of the whole clock nearest the mean, by at
-# least eco_tap_gain, stays. A tap's edit moves every register under it alike, so no leaf's load
-# changes; it moves the mean too, which the timing of each edit includes. Returns the nets changed.
-proc retime_taps {} {
-  global out corners eco_port_window eco_tap_gain eco_stage_masters block trunk_delay_buffer
-  set times [register_arrivals]
-  set means [mean_arrivals]
+# Whole taps first. Every register of the top hangs from a tap of the clock trunk, most with the
+# delay stage that the trunk's balance put ahead of them. Each tap whose port registers reach
+# beyond the window tries its stage in other sizes and Vts, without it, and with a second stage
+# ahead of it, timed anew each time, and keeps the trial that most lowers the squared distances of
+# the clock's port registers beyond eco_tap_aim (by a tenth at least) without moving the farthest
+# one further out. A tap's edit moves every register under it alike, so no leaf's load changes;
+# the mean moves with it, which each trial's timing includes. A second stage is tried only behind
+# an existing one, whose short output net the new stage's input joins; a tap without a stage hangs
+# on the trunk's long net, where a new pin reads no wire. Two passes. Returns the nets changed.
+proc retime_taps {round} {
+  global out corners eco_port_window eco_stage_masters block trunk_delay_buffer
   set report [open $out/eco/taps.txt w]
-  set registers [port_registers $times]
+  set registers [port_registers [register_arrivals]]
+  set state [port_state $registers]
 
   # The port registers under each tap
   set groups {}
@@ -426,121 +480,126 @@ proc retime_taps {} {
       dict lappend groups [$tap getName] $name
     }
   }
-  proc group_farthest {group times means} {
-    global corners
-    set far 0.0
-    foreach corner $corners {
-      foreach register $group {
-        set far [expr {max($far, abs([dict get $times $register $corner] - [dict get $means $corner]))}]
-      }
-    }
-    return $far
-  }
-  set order [lsort -real -decreasing -index 1 [lmap name [dict keys $groups] {list $name [group_farthest [dict get $groups $name] $times $means]}]]
-  set farthest [port_farthest $registers]
-  puts $report [format "before: farthest port register %.1f ps from the mean" $farthest]
+  puts $report [format "before: farthest port register %.1f ps from the mean, squared excess %.0f" [dict get $state far] [dict get $state sum]]
 
+  set renames {}
   set nets {}
-  foreach entry $order {
-    set name [lindex $entry 0]
-    set tap [$block findInst $name]
-    set group [dict get $groups $name]
-    set times [register_arrivals]
-    set means [mean_arrivals]
-    set own [group_farthest $group $times $means]
-    if {$own <= $eco_port_window} {
-      puts $report [format "%s: %d port registers, farthest %.1f ps: kept" $name [llength $group] $own]
-      continue
-    }
-    # Free the trunk's cells and nets for the trials
-    set stage [tap_stage $tap]
-    set kept {}
-    set objects [list $tap [[$tap findITerm A] getNet]]
-    if {$stage ne ""} {
-      lappend objects $stage [[$stage findITerm A] getNet]
-    }
-    foreach object $objects {
-      if {[$object isDoNotTouch]} {
-        $object setDoNotTouch 0
-        lappend kept $object
+  set removed {}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set order [lsort -real -decreasing -index 1 [lmap name [dict keys $groups] {
+      list $name [group_farthest [dict get $groups $name] [dict get $state times] [dict get $state means]]
+    }]]
+    set tried_any 0
+    foreach entry $order {
+      set name [lindex $entry 0]
+      set tap [$block findInst $name]
+      set group [dict get $groups $name]
+      set own [group_farthest $group [dict get $state times] [dict get $state means]]
+      if {$own <= $eco_port_window} continue
+      set tried_any 1
+      # Free the trunk's cells and nets for the trials
+      set stage [tap_stage $tap]
+      set kept {}
+      set objects [list $tap [[$tap findITerm A] getNet]]
+      if {$stage ne ""} {
+        lappend objects $stage [[$stage findITerm A] getNet]
       }
-    }
-    set trials {}
-    if {$stage ne ""} {
-      foreach master $eco_stage_masters {
-        if {$master ne [[$stage getMaster] getName]} {
-          lappend trials [list swap $master]
+      foreach object $objects {
+        if {[$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend kept $object
         }
       }
-      lappend trials remove
-    }
-    lappend trials [list add $trunk_delay_buffer]
-    set best ""
-    set best_far $farthest
-    set tried {}
-    foreach trial $trials {
-      set undo [tap_edit $tap $trial]
-      set far [port_farthest $registers]
-      lappend tried [format "%s %.1f" [join $trial] $far]
-      tap_edit $tap $undo
-      if {$far < $best_far - $eco_tap_gain} {
-        set best $trial
-        set best_far $far
-      }
-    }
-    set line [format "%s: %d port registers, farthest %.1f ps; the clock's farthest %.1f ps; tried %s" $name [llength $group] $own $farthest [join $tried ", "]]
-    if {$best eq ""} {
-      puts $report "$line: kept"
-    } else {
-      set undo [tap_edit $tap $best]
-      set farthest $best_far
-      puts $report [format "%s: %s, the clock's farthest then %.1f ps" $line [join $best] $farthest]
-      set up [[$tap findITerm A] getNet]
-      dict set nets [$up getName] $up
-      switch -- [lindex $best 0] {
-        remove {
-          # The stage goes with its output net
-          set mid [lindex $undo 1]
-          set ::patch_placed [lsearch -all -inline -not -exact $::patch_placed $stage]
-          set kept [lsearch -all -inline -not -exact $kept $stage]
-          foreach iterm [$stage getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-              $iterm disconnect
+      # Resizing or taking out a stage routes the trunk's net ahead of it again, which on release
+      # 1.2's first top made that net's loads 5 to 10 ps later than the extraction had them before
+      # the round. Later rounds, which start from that routing, only add stages, whose input joins
+      # the short net behind a stage.
+      set trials {}
+      if {$stage ne ""} {
+        if {$round == 1} {
+          foreach master $eco_stage_masters {
+            if {$master ne [[$stage getMaster] getName]} {
+              lappend trials [list swap $master]
             }
           }
-          odb::dbInst_destroy $stage
-          $mid setDoNotTouch 0
-          odb::dbNet_destroy $mid
         }
-        add {
-          lappend kept [lindex $undo 1] [lindex $undo 2]
-          dict set nets [[lindex $undo 3] getName] [lindex $undo 3]
-        }
-        swap {
-          dict set nets [[[$stage findITerm A] getNet] getName] [[$stage findITerm A] getNet]
+        lappend trials [list add $trunk_delay_buffer]
+        if {$round == 1} {
+          lappend trials remove
         }
       }
+      set best ""
+      set best_state $state
+      set tried {}
+      foreach trial $trials {
+        set undo [tap_edit $tap $trial]
+        if {$trial eq "remove"} {
+          load_renamed [dict merge $renames [dict create [$stage getName] $name]]
+        }
+        set trial_state [port_state $registers]
+        lappend tried [format "%s %.1f/%.0f" [join $trial] [dict get $trial_state far] [dict get $trial_state sum]]
+        tap_edit $tap $undo
+        if {$trial eq "remove"} {
+          load_renamed $renames
+        }
+        if {[dict get $trial_state sum] < 0.9 * [dict get $best_state sum] && [dict get $trial_state far] <= [dict get $state far]} {
+          set best $trial
+          set best_state $trial_state
+        }
+      }
+      set line [format "pass %d, %s: %d port registers, farthest %.1f ps; the clock's farthest %.1f ps, squared excess %.0f; tried (farthest/squared excess) %s" \
+        $pass $name [llength $group] $own [dict get $state far] [dict get $state sum] [join $tried ", "]]
+      if {$best eq ""} {
+        puts $report "$line: kept"
+      } else {
+        set undo [tap_edit $tap $best]
+        puts $report [format "%s: %s, the clock's farthest then %.1f ps" $line [join $best] [dict get $best_state far]]
+        switch -- [lindex $best 0] {
+          remove {
+            # The stage goes with its output net
+            lassign [lrange $undo 1 end] stage mid up
+            dict set renames [$stage getName] $name
+            load_renamed $renames
+            set ::patch_placed [lsearch -all -inline -not -exact $::patch_placed $stage]
+            set kept [lsearch -all -inline -not -exact $kept $stage]
+            set stage_name [$stage getName]
+            $stage setDoNotTouch 0
+            odb::dbInst_destroy $stage
+            $mid setDoNotTouch 0
+            odb::dbNet_destroy $mid
+            dict set nets [$up getName] $up
+          }
+          add {
+            lassign [lrange $undo 1 end] new mid up
+            lappend kept $new $mid
+            dict set nets [$up getName] $up
+            dict set nets [$mid getName] $mid
+          }
+          swap {
+            set up [[$stage findITerm A] getNet]
+            dict set nets [$up getName] $up
+          }
+        }
+        set state $best_state
+      }
+      foreach object $kept {
+        $object setDoNotTouch 1
+      }
     }
-    foreach object $kept {
-      $object setDoNotTouch 1
-    }
+    if {!$tried_any} break
   }
 
-  if {[dict size $nets]} {
-    # A pin that joins or leaves a net can take the net's extracted parasitics with it: read the
-    # extraction again, which has each moved pin beside the pin whose place it takes, and report
-    load_parasitics $::spef
-    set times [register_arrivals]
-    set means [mean_arrivals]
-    dict for {name group} $groups {
-      set spans {}
-      foreach corner $corners {
-        set offsets [lmap register $group {expr {[dict get $times $register $corner] - [dict get $means $corner]}}]
-        lappend spans [format "%s %+.1f to %+.1f" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-      }
-      puts $report [format "after: %s: %s" $name [join $spans ", "]]
+  # Each tap as the round leaves it
+  set state [port_state $registers]
+  dict for {name group} $groups {
+    set spans {}
+    foreach corner $corners {
+      set offsets [lmap register $group {expr {[dict get $state times $register $corner] - [dict get $state means $corner]}}]
+      lappend spans [format "%s %+.1f to %+.1f" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
+    puts $report [format "after: %s: %s" $name [join $spans ", "]]
   }
+  puts $report [format "after: farthest port register %.1f ps from the mean, squared excess %.0f" [dict get $state far] [dict get $state sum]]
   close $report
   puts [exec cat $out/eco/taps.txt]
   return [dict values $nets]
@@ -693,7 +752,7 @@ proc report_corners {label} {
   return [expr {$misses + $slews + $caps}]
 }
 
-# One round, as in the repair stage (flow/repair.tcl), with the leaves moved first in the first
+# One round, as in the repair stage (flow/repair.tcl), with the taps retimed and port registers moved first
 proc eco_round {round} {
   global hold_margin hold_repair_args
   set label eco.$round
@@ -703,13 +762,11 @@ proc eco_round {round} {
   }
 
   set rehung {}
-  if {$round == 1} {
-    timed "$label retime taps" {
-      set retimed [retime_taps]
-    }
-    timed "$label move port registers" {
-      set rehung [concat $retimed [rehang_port_registers]]
-    }
+  timed "$label retime taps" {
+    set retimed [retime_taps $round]
+  }
+  timed "$label move port registers" {
+    set rehung [concat $retimed [rehang_port_registers]]
   }
 
   # A moved register's new clock wire stays unextracted until the patch is routed: its arrival reads
@@ -766,6 +823,10 @@ timed "eco.$eco_round load and report" {
   load_parasitics $out/eco/round$eco_round.spef
   set misses [report_corners after$eco_round]
   set spread [report_port_spread after$eco_round]
+  # A spread beyond the window counts as a miss, so that the next round retimes the taps again
+  if {$spread > $eco_port_window} {
+    incr misses
+  }
 }
 puts [format "after%d: port registers at most %.1f ps from the mean" $eco_round $spread]
 puts "ECO round $eco_round: $misses corners or limits still missed"
