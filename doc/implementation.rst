@@ -768,19 +768,29 @@ The top's last stage before the final database is an ECO on the repaired top
 (``flow/eco_top.tcl``, ``make eco-top``). It makes three changes that only the extracted top
 shows:
 
-- Whole taps first. Every register of the top hangs from one tap of the clock trunk, and each tap
-  has the delay stage that the trunk's balance put ahead of it (``clk_tap_delay*``,
-  ``clk_early_delay*``). Where a tap's port registers reach more than 25 ps from the mean arrival
-  at some corner, the stage tries that stage in eight sizes and Vts (``BUFx2`` to ``BUFx12f``, L
-  and SL), without it, and with a second stage, timing the clock anew after each trial, and keeps
-  the trial that brings the farthest port register of the whole clock nearest the mean, if it
-  gains at least 2 ps. The taps are tried in order of their farthest port register, each only if
-  it is still beyond 25 ps. Retiming a tap moves every register under it alike, so no leaf's load
-  changes, and the mean moves with it, which each trial's timing includes. On release 1.2's first
-  top the output queue's tap was 22.5 to 32.7 ps late at SS and two early taps 20.7 to 31.0 ps
-  early; the sizes of the stage gained at most 6 ps, and taking it out moved the tap's registers
-  about 57 ps and the mean 10.5 ps, which left every port register within 24.1 ps of the mean
-  (``eco/taps.txt``; runs/release-1.2.rst).
+- Whole taps first. Every register of the top hangs from one tap of the clock trunk, and most
+  taps have the delay stage that the trunk's balance put ahead of them (``clk_tap_delay*``,
+  ``clk_early_delay*``). Each tap whose port registers reach more than 25 ps from the mean arrival
+  at some corner tries edits of its stage, timing the clock anew after each: in the first round
+  the stage in four sizes and Vts (``BUFx2`` and ``BUFx4`` in L, ``BUFx6f`` and ``BUFx12f`` in SL),
+  a second stage ahead of the tap, and no stage; in later rounds only the second stage. The edit
+  kept is the one that most lowers the sum of squares of every port register's distance beyond
+  15 ps, by a tenth at least, without moving the farthest one further out. The taps are visited
+  in order of their farthest port register, in two passes. Retiming a tap moves every register
+  under it alike, so no leaf's load changes, and the mean moves with it, which each trial's timing
+  includes.
+
+  Two things limit what a trial can read from the round's extraction. A tap whose stage is taken
+  out joins the trunk's net where the stage's input sat, so the trial reads the extraction again
+  with the stage's name given to the tap in its name map (``eco/taps.spef``); without that the
+  timer read the tap's input with no wire and the trunk's slew at its driver, and put the output
+  queue's tap 57 ps earlier where the routed round read 23 ps. Resizing or taking out a stage
+  also routes the trunk's net ahead of it again, and on release 1.2's first top that routing
+  made the net's other loads 5 to 10 ps later than the extraction before the round had them.
+  Later rounds therefore only add stages, whose input joins the short net behind an existing
+  stage, which the extraction reads as it stands. A port-register spread beyond 25 ps counts as a
+  miss of the round, so that the next round retimes again. The trials and their results are in
+  ``eco/taps.txt``.
 - A port register still more than 25 ps from the mean at some corner moves to the nearest leaf,
   within 40 um, of the same branch (behind the same clock gate, with the same polarity) whose
   registers arrive within 12 ps of the mean at every corner and which has taken fewer than 4
@@ -817,9 +827,7 @@ the tile's half of such a net.
 The windows, the reach, the leaf's bound, the stage's sizes and the margin are set at the top of
 ``flow/eco_top.tcl``. Then the stage repairs and patches the routing as a repair round does. The
 retimed taps' input nets, the moved registers' old and new clock nets are routed again with the
-nets on changed cells, and so is the net that fed a removed leaf buffer. After the taps are
-retimed the extraction is read again, since a pin that joins or leaves a net can take the net's
-parasitics with it; each moved pin sits beside the pin whose place it takes.
+nets on changed cells, and so is the net that fed a removed leaf buffer.
 
 Each round runs in an OpenROAD session of its own (``ECO_ROUND``, set by make), because a second
 round in the same session stopped in ``repair_design`` on a net whose global route reached one of
