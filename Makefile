@@ -129,8 +129,11 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_routed.odb
 repair-top: $(TOP)/5_repaired.odb
 eco-top: $(TOP)/5_eco.odb
-# Rounds of the top's ECO, one session each; a round runs only while the one before left a miss
-ECO_ROUNDS := 1 2
+# Rounds of the top's ECO, one session each; a round runs only while the one before left a miss.
+# With its taps retimed, release 1.2's top left its second round with one hold miss of 0.7 ps at FF
+# (a scan input of a lane input register behind a newly added stage), which sign-off read alike. The
+# ECO stage's stamp does not read this list: after changing it, run the stage again by hand.
+ECO_ROUNDS := 1 2 3
 finish-top: $(TOP)/6_final.gds
 views-top: $(TOP)/views/ltssm_top.lef
 views: views-tile views-top handoff-tile handoff-top
