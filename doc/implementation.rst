@@ -833,10 +833,12 @@ Each round runs in an OpenROAD session of its own (``ECO_ROUND``, set by make), 
 round in the same session stopped in ``repair_design`` on a net whose global route reached one of
 its 30 pins (RSZ-0074). Round 1 reads ``5_repaired.odb`` with the parasitics that
 ``flow/extract.tcl`` writes in a session of its own (``eco/5_repaired.spef``), and a later round
-reads the database and extraction of the round before. A second round runs only if the first
-left a miss: a moved register's new clock wire is not extracted until the patch is routed, so its
-arrival reads a few picoseconds early in the round that moves it, and hold on its inputs can need
-the second round. Each round writes ``eco/round<N>.odb`` before its extraction, then
+reads the database and extraction of the round before. Up to three rounds run (``ECO_ROUNDS``),
+each only if the one before left a miss: a moved register's or retimed tap's new clock wire is not
+extracted until the patch is routed, so its arrival reads a few picoseconds early in the round
+that moves it, and hold on its inputs can need the next round. On release 1.2's top the second
+round added stages at two early taps and left one hold miss of 0.7 ps at FF behind one of them,
+which the third round repaired (runs/release-1.2.rst). Each round writes ``eco/round<N>.odb`` before its extraction, then
 ``eco/round<N>.spef`` and ``eco/round<N>.misses``, the number of corners and limits still missed.
 ``build/ltssm_top/eco/`` also holds the taps' trials (``taps.txt``), the moves (``rehang.txt``)
 and the port registers' spread

@@ -111,8 +111,8 @@ and 30 to ``clknet_leaf_22_clk_trunk_tap3_out``. Those leaves' arrival rose with
 The second round repairs but does not move registers again, so the spread stays. The top leaves
 the ECO stage with setup -2.1 ps at SS, hold -9.6 ps at FF and port registers 54.0 ps from the
 mean, so it is not signed off by this build. The fault is in the ECO stage's choice of leaves,
-which release 1.1's top never exercised. A fix has to bound the registers that a leaf takes, or
-time each leaf again after the moves before accepting them; it was not made in this session.
+which release 1.1's top never exercised. The fix and the builds that tried it are in section
+Second build of the top.
 
 The top's sign-off run in the command (12 jobs) read, by the time this record was written
 (21:17 UTC):
@@ -145,6 +145,120 @@ Every failure is at the output queue's record registers, the registers that the 
 on the overloaded leaves: their clock slew of 191 ps is the load of 63 and more registers on one
 leaf buffer. ``record`` will fail as well, since the top's row of ``runs/signoff.csv`` holds
 release 1.1's figures. These rows stand in ``signoff/pending``.
+
+Second build of the top: retimed clock taps
+-------------------------------------------
+
+The far port registers sat under whole taps of the clock trunk, not on single leaves. On the
+repaired top above (``5_repaired.odb`` and its extraction), at SS, the output queue's tap
+(``clk_trunk_tap7``) held its 135 port registers 22.5 to 32.7 ps after the mean, and the early
+taps of tiles 5 and 3 (164 lane input registers each) held theirs 20.7 to 31.0 and 9.3 to
+29.5 ps before it. Every leaf buffer under those taps was within a few picoseconds of its
+neighbours, so moving registers between leaves could only overload the few leaves near the mean.
+The ECO stage now retimes whole taps first, by editing the delay stage that the trunk's balance
+put ahead of each, and bounds the registers that a leaf takes from others at 4 (implementation
+guide, ECO of the top). Each version below started from the same repaired top, in a copy of this
+build's folder, with the RTL and every earlier stage unchanged; make ran only the ECO stage and
+the stages after it.
+
+.. code-block:: text
+
+   fb3d9c8  round 1: took out the output queue's stage (trials read 24.1 ps, with no wire on the
+              tap's new input); routed: that tap +0.8 to +11.6 ps, tile 5's early tap -30.4 to
+              -20.4 ps, FF hold -5.1 ps; round 2 repaired: SS setup +56.0, FF hold +1.6 ps,
+              port registers at most 30.3 ps from the mean (SS), mean 338.9 ps
+   8494fc3  round 1: took out the output queue's stage and added one at tile 5's early tap
+              (trials with the extraction renamed: 24.2 ps); routed: SS setup +51.2, FF hold
+              -9.4 ps, at most 28.8 ps (tile 3's early tap), mean 339.9 ps
+            round 2: added stages at the early taps of tiles 3 and 4 (trials: 22.4 ps); routed:
+              SS setup +49.9, FF hold -0.7 ps, at most 21.6 ps, mean 340.5 ps
+   e178644  round 3 on round 2's database, as make runs it with three rounds: no tap beyond the
+              window, repairs only; results in section Sign-off of the second build
+
+The first version's trials read a tap whose stage was taken out with no wire on its new input,
+since a pin that joins a net has no place in the net's extraction: they put the output queue's
+tap 57 ps earlier, and the routed round read 23 ps (the trunk's net from ``clk_trunk_d2_8``
+reached the tap's input 32.1 ps after its driver at SS, where it had reached the stage's input
+20.4 ps after it). With the stage's name given to the tap in the extraction's name map, the trials
+read 21.8 ps on that wire; the rest of the gap is the trunk's net routed again in the round,
+after which its other loads (``clk_early_delay0_0``) also arrived 5 to 6 ps later. That is why
+later rounds only add stages, whose inputs join the short net behind an existing stage: their
+trials read 25.8 and 22.4 ps in round 2, and the routed round read 21.6 ps.
+
+The sign-off run (12 jobs, ``--record``) on the second version failed ``slack``; the 20 other
+checks that had finished passed, and it was stopped before ``drc``, ``clocks``, the mutants and
+``record`` ended, so it wrote no figures:
+
+.. code-block:: text
+
+   FAIL  slack  34 of 36 items passed
+         fail hold/func/FF: -0.000705 ns, u_timestamp/link_time[54]_reg/QN to
+              g_tile[3].u_lane_input/tile_rate[11]_reg/SI; 1 of 18999 endpoints miss
+         fail hold/shift/FF: the same path
+
+That is the one miss that the ECO's own timing had reported after its second round, on the
+scan input of a register under the stage added in that round, so the stage now runs up to three
+rounds (``ECO_ROUNDS``, commit ``e178644``). The first version's sign-off run (3 jobs, without
+``--record``) read no miss in ``slack`` or ``clocks`` (port skew 30.3 ps against sign-off's 50 ps,
+above the specification's 30 ps; both checks failed only because ``signoff/pending`` still listed
+their rows), passed 23 other checks, and was stopped with ``drc`` at 164 of 192 windows and the
+mutants running.
+
+Sign-off of the second build
+----------------------------
+
+In the folder of the third version (``e178644``; ``make finish-top`` ran finish and GDS on round
+3's database, 59.5 + 10.1 s), each run with its own ``--out``:
+
+.. code-block:: text
+
+   02:21 ltssm_top --record (12 jobs)   SIGNOFF FAIL: 28 passed; failed: levels ("ltssm_tile: no
+         run of its own has judged this GDS"), since the tile's run folder had been removed from
+         this copy of the build folder; with no tile run, its power counted only the top's own
+         cells (19.94 mW). Its figures were not kept.
+   02:48 ltssm_tile (10 jobs)            SIGNOFF PASS ltssm_tile: 28 passed, record compared with
+         the tile's row recorded from the 60ecacc build
+   02:59 ltssm_top --record (10 jobs)    SIGNOFF PASS ltssm_top: 29 passed; 23 figures written
+         to runs/signoff.csv, which this commit holds
+
+The top's sign-off figures (``report.json``): setup +51.7 / +159.7 / +213.9 ps at SS / TT / FF,
+hold +22.7 / +11.5 / +4.9 ps, the same in shift mode; port skew 24.5 ps; clock slew 30.1 ps;
+mean clock arrival 340.9 ps at SS; power 123.07 mW at the peak window (6.49 mW in the top's
+clock, 103.13 mW in the eight tiles), 5.6% above release 1.1's 116.53 mW; static IR 1.08% at
+peak; 0 DRC violations on the 192 windows drawn; 33,482 placed cells, 5,355.6 um2; mutants 100%
+and 100% in control; coverage 99.00% of lines and 98.45% of branches.
+
+The checks after it, on the same folder (beside the top's second run, which wrote its own
+``--out``): ``make flat-timing`` PASS (setup +24.5 ps at SS, hold +3.5 ps at FF, in both modes;
+the tiles' registers 27.6 ps after the top's at SS and 29.1 ps at FF); ``make scan-shift`` PASS;
+``make clock-census`` of both levels (top: 2,992 hold buffers, mean 340.9 ps at SS);
+``make views-optimism`` FAIL: hold into tile 7 at FF reads up to 17.5 ps easier through the
+tile's view than flat, over the ECO stage's 15 ps allowance on 20 of 40 paths into the tiles,
+while out of the tiles the repair stage's 0.89 derate reads at least 5.0 ps more pessimistic than
+flat. The allowance measured on release 1.2's final databases is therefore 17.5 ps; the build
+meets hold in flat timing (+3.5 ps), so the shortfall is margin, and it is listed in
+``signoff/pending``. The target table (``scripts/check_targets.py`` with ``--reports`` on a folder
+that links the two passing runs) read:
+
+.. code-block:: text
+
+   top port registers around their mean       at most 30 ps     24.5 ps
+   tiles' registers against the spine's       at most 30 ps     29.1 ps (release 1.1: 42.0)
+   top mean clock arrival at SS               at most 330 ps    340.9 ps   (miss)
+   tile mean clock arrival at SS              at most 170 ps    172.58 ps  (miss)
+   top hold buffers                           at most 5200      2992
+   IR, both levels at 1.25 times peak         at most 3%        VDD 1.838%, VSS 1.688%
+   top power at the peak window               below 131.93 mW   123.07 mW
+   tile utilization                           58% +-3           66.3%      (miss)
+   views' hold optimism                       every path        17.5 ps against 15 (miss)
+   changed-logic mutants                      every one         no verdict (not run in this
+                                                                folder; CI: 19 of 19)
+   make signoff from an empty build/          at most 5 h       not measured: this build ran
+                                                                in parts (the table read 10.75 h
+                                                                from the first command's start)
+
+The ECO stage of this build took 2,859 s (round 1), 2,442 s (round 2) and 3,083 s (round 3),
+each beside other runs; each round routes the whole die again in about 37 minutes.
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -289,13 +403,18 @@ steps were the top's function checks (565 s) and the changed-logic check (349 s)
 release 1.2 and takes the run about 2 minutes past the 20 minutes aimed at. A clean clone of
 ``6e22050`` on 3 jobs, niced beside the build, took about 1,870 s with the same result.
 
+A clean clone of ``e178644``, where the changed-logic check runs beside the top's function checks,
+passed ``.ci/run`` with an empty HOME on 3 jobs (``CI_JOBS=3``, ``CHANGED_LOGIC_JOBS=3``), niced
+beside the top's third ECO round and its sign-off runs, in 1,849 s: 13 passed, the floorplan check
+open as above. The top's function checks took 1,320 s there; the idle time with the default jobs
+was not measured.
+
 What was not run
 ----------------
 
-- Flat timing, the views' hold optimism (``make views-optimism``), scan shift, the clock census
-  and the target table of this build: the command was stopped before them. The top's ``drc`` and
-  ``record`` checks gave no verdict.
-- No second ``make signoff`` at a commit whose ``runs/signoff.csv`` holds both levels of this
-  build, and no ``--record`` or ``--release`` of the top.
-- The ECO stage's choice of leaves was not fixed or tried again.
+- In the first build's command, flat timing, the views' hold optimism, scan shift, the clock
+  census and the target table did not run (the command was stopped); they ran on the second build
+  of the top (section Sign-off of the second build).
+- No ``make signoff`` from an empty ``build/`` at a commit whose ``runs/signoff.csv`` holds both
+  levels of this build, and no ``--release`` run of the top.
 

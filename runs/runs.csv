@@ -73,3 +73,8 @@ ci-clean-clone-7e01ec2,both,ci,,,,,,,clean clone of 7e01ec2 with an empty HOME o
 ci-clean-clone-6e22050,both,ci,,,,,,,clean clone of 6e22050 with an empty HOME on 3 jobs niced beside the build: 13 passed and 1 open (floorplan utilization listed in signoff/pending) in about 1870 s
 release-1.2-top-signoff,ltssm_top,signoff,-1.6,,-9.9,,,,build of 60ecacc: sign-off FAIL on slack (setup -1.6 ps SS; hold -9.9 ps FF) and clocks (slew 191 ps TT; port skew 54.0 ps FF); 23 other checks passed; drc 57 of 192 windows written and record not reached when the command was stopped at 21:19 UTC
 ci-clean-clone-edf079b,both,ci,,,,,,,clean clone of edf079b with an empty HOME on an otherwise idle machine: .ci/run 13 passed and 1 open (floorplan utilization listed in signoff/pending) in 1309 s
+release-1.2-top-eco-taps-v1,ltssm_top,eco,56.0,,1.6,,0,,ECO stage of fb3d9c8 on the repaired top of the 60ecacc build: output queue's tap stage taken out (trials read 24.1 ps; routed 30.4 ps); round 2 repairs; port registers at most 30.3 ps from the mean at SS; its sign-off run (3 jobs) read no miss in slack or clocks and was stopped during drc
+release-1.2-top-eco-taps-v2,ltssm_top,eco,49.9,,-0.7,,0,,ECO stage of 8494fc3 on the same repaired top: round 1 took out the output queue's stage and added one at tile 5's early tap (28.8 ps routed); round 2 added stages at tiles 3 and 4 (21.6 ps routed); FF hold -0.7 ps at a lane input register's scan input; sign-off failed slack on that path (-0.705 ps) and was stopped
+release-1.2-top-eco-taps-v3,ltssm_top,eco,52.0,,5.0,,0,,third ECO round (e178644 runs up to three) on v2's round 2: 11 cells changed; SS setup +52.0 TT hold +11.5 FF hold +5.0 ps; port registers at most 21.9 ps from the mean; mean arrival 340.9 ps at SS; the record build of the top
+ci-clean-clone-e178644,both,ci,,,,,,,clean clone of e178644 with an empty HOME on 3 jobs niced beside the top's third ECO round and sign-off: 13 passed and 1 open (floorplan utilization) in 1849 s; the changed-logic check ran beside the top's function checks
+release-1.2-top-record,ltssm_top,signoff,51.7,,4.9,,0,5355.6,record build of the top (tile of 60ecacc; ECO stage of e178644; three rounds): ltssm_tile SIGNOFF PASS (record compared); ltssm_top --record SIGNOFF PASS (29 passed; 23 figures written); port skew 24.5 ps; mean arrival 340.9 ps SS; 123.07 mW; flat +24.5/+3.5 ps; views-optimism 17.5 ps against 15 (fail)

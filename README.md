@@ -9,17 +9,17 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top of release 1.1, M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.2 is not signed off; release 1.1 (commit `8eceb11`) stays the signed-off
+**Status: release 1.2 is not yet released; release 1.1 (commit `8eceb11`) stays the signed-off
 release.** Release 1.2 classifies modified training sets as the base specification lays them out,
 reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`, and keeps the link width open
-after a line reset until every lane is numbered (review rows X1 to X3). One `make signoff
-SIGNOFF_JOBS=12` from an empty `build/` in a clean clone beside the specification's lock rebuilt
-both levels with release 1.1's flow (runs/release-1.2.rst). The tile passed every sign-off check,
-and its row of `runs/signoff.csv` was recorded from that build (`--record`, then `--release`
-SIGNOFF PASS). The top did not close: the tiles' longer clock tree spread the top's port
-registers to 32.7 ps, the ECO stage then moved 165 of them and put up to 63 on one clock leaf,
-and the top ended with setup -2.1 ps at SS, hold -9.6 ps at FF and port registers 54.0 ps from
-the mean (Open items). The top's row of `runs/signoff.csv` still holds release 1.1's figures.
+after a line reset until every lane is numbered (review rows X1 to X3). Both levels of release 1.2
+have passed sign-off on their build, and both rows of `runs/signoff.csv` are recorded from it: the
+tile from one `make signoff SIGNOFF_JOBS=12` from an empty `build/` (RTL and flow of `60ecacc`),
+and the top from the same build with its ECO stage run again by the flow of commit `e178644`,
+which retimes whole clock taps before it moves any port register (runs/release-1.2.rst, Second
+build of the top, and Sign-off of the second build). What closes the release is one `make
+signoff` from an empty `build/` at the release commit that says SIGNOFF PASS at both levels with
+this record, then `--release` at both levels; it has not been run (Open items).
 
 ## Releases
 
@@ -27,7 +27,7 @@ the mean (Open items). The top's row of `runs/signoff.csv` still holds release 1
 |---|---|---|
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
-| 1.2 (not released) | RTL and flow of `60ecacc`; top not signed off | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism (runs/release-1.2.rst) |
+| 1.2 (not released) | RTL of `60ecacc`, flow of `e178644`; both levels recorded from their build, closing run not made | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`:
@@ -44,9 +44,8 @@ gave SIGNOFF PASS at the tile and, before its record was written, FAIL on `recor
 (runs/release-1.1.rst). No file that the flow or sign-off reads changed between `e81bb74` and
 `f7ddcd7` except the recorded figures, and the same flow files in a clone of `8813bd1` rebuilt
 release 1.0 to the same figures in 6 h 36 min (runs/signoff-clean.rst). Release 1.2's work so far
-is built the same way from the head of this repository; its top fails sign-off as Open items
-says. The
-specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
+is built the same way from the head of this repository; its closing run has not been made (Open
+items). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
 testbench and model, which this release changed. The RTL is frozen again on release 1.2's change
 (`make check-freeze`).
 
@@ -66,6 +65,13 @@ testbench and model, which this release changed. The RTL is frozen again on rele
   `training`, `polarity`, `backpressure` and `fields` changed where they encoded the old layout
   (runs/bench-1.2.rst). `make check-changed-logic` runs 19 mutants of the changed logic and the
   new runs on release 1.1's RTL, in CI and in `make signoff`.
+- Flow, ECO stage of the top: whole taps of the clock trunk are retimed before any port register
+  moves, by trials on the delay stage ahead of each tap that lies beyond the 25 ps window
+  (resized, taken out or doubled in the first round, doubled in later ones), timed anew each
+  time; a leaf takes at most 4 registers from others; up to three rounds. Release 1.2's first
+  top had its far port registers under whole taps (the output queue's 22.5 to 32.7 ps late, the
+  early taps of tiles 3 and 5 up to 31.0 ps early), and moving 165 of them between leaves with no
+  bound overloaded three leaves (runs/release-1.2.rst, Second build of the top).
 - Flow: the ECO stage's hold allowance at the tiles' clock pins is 15 ps. `make views-optimism`
   measures, on the final databases at FF, hold through the tile's view against flat timing both
   ways across the tiles' edge, against that allowance and the repair stage's 0.89 derate.
@@ -97,14 +103,14 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 ## Targets and measured results
 
 Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7e1d28`), signed
-off at both levels. Release 1.2's are those of the build in runs/release-1.2.rst (databases of
-`60ecacc`), in which the tile passed sign-off and the top did not; release 1.0's are in the
-records that the release 1.1 column names.
+off at both levels. Release 1.2's are those of its record build in runs/release-1.2.rst: the tile
+of `60ecacc` and the top with the ECO stage of `e178644` (section Sign-off of the second build),
+both SIGNOFF PASS; release 1.0's are in the records that the release 1.1 column names.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
 | Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | runs/release-1.2.rst |
-| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | **open**: setup -2.1 ps SS, hold -9.6 ps FF after the ECO stage | runs/release-1.2.rst, Top |
+| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | runs/release-1.2.rst, Sign-off of the second build |
 | Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | bench run `workload` |
 | Records lost | 0 | 0 | 0 | bench run `workload` |
 | Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | bench run `relock` |
@@ -113,20 +119,20 @@ records that the release 1.1 column names.
 | Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | bench runs `modified`, `cxl`; `make check-changed-logic` |
 | Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | bench run `width_reset`; doc/design_review.rst |
 | Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | runs/release-1.2.rst, Tile |
-| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **about 340 ps: open** (the ECO stage's port-register mean) | runs/release-1.2.rst, Top |
-| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | not measured (no flat timing of a signed-off top) | `signoff/pending` |
-| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101; top not counted on a signed-off database | runs/release-1.2.rst |
-| Power at the peak window | below release 1.0's (tile 13.57 mW, top 131.93 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top not signed off | runs/release-1.2.rst |
-| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **open**: the top's ECO stage ended 4 h 14 min after the start, beside other work | runs/release-1.2.rst |
+| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | runs/release-1.2.rst, Sign-off of the second build |
+| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | runs/release-1.2.rst |
+| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | runs/release-1.2.rst |
+| Power at the peak window | below release 1.0's (tile 13.57 mW, top 131.93 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | runs/release-1.2.rst |
+| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **open**: not shown; the record build ran in parts, and the ECO stage now runs up to three whole-die rounds (about 37 min each) | runs/release-1.2.rst |
 | Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | runs/release-1.2.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized | runs/release-1.2.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | runs/release-1.2.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | `signoff/pending` |
 | Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | `make check-floorplan-top` |
 | SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | the tile's clock-tree stage |
 | Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.46% | sign-off's coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top both bars passed | sign-off's mutant check |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | tile 0.386% VDD at peak; top not signed off | runs/release-1.2.rst |
-| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; **top 54.0 ps after the ECO stage: open** | runs/release-1.2.rst, Top |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | runs/release-1.2.rst |
+| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | runs/release-1.2.rst |
 
 ## Using the repository
 
@@ -154,7 +160,7 @@ the top 108 min, of which 38 in its route stage and 32 each in one repair round 
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
 1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs, and a clean clone of
-`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst).
+`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); it has not been timed on an idle machine.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -165,27 +171,20 @@ lists them.
 
 `signoff/pending` lists what fails. In short:
 
-- The top is not signed off in release 1.2. The tile grew by 1,986 cells, its tree by 12 ps
-  (172.6 ps at SS against the 170 ps target, mostly the tree builder's delay buffers), and the
-  top's port registers spread to 32.7 ps before its ECO stage. That stage moved 165 of them to
-  other leaves, choosing leaves by their arrival before the move with no bound on the load a leaf
-  takes (63, 41 and 30 on three leaves), which left setup -2.1 ps at SS, hold -9.6 ps at FF and a
-  54.0 ps spread (runs/release-1.2.rst, Top). The ECO stage needs a bound on the registers that
-  a leaf takes, or a new timing of each leaf before a move is kept; then the top is built and
-  recorded again, and one `make signoff` at the release commit closes the release.
-- The top's mean clock arrival was about 340 ps at SS against the 330 ps target, and the tiles'
-  registers against the spine's (42.0 ps in release 1.1 against 30 ps) were not measured on a
-  signed-off top.
+- Release 1.2 is not released: its closing `make signoff` from an empty `build/` at the release
+  commit, with both rows of `runs/signoff.csv` recorded from the record build, has not been run,
+  nor `--release` at the top. Its stage times suggest more than 5 hours (three whole-die ECO
+  rounds of about 37 minutes and two repair rounds), so the 5-hour target is likely missed.
+- The top's mean clock arrival is 340.9 ps at SS against the 330 ps target, and the tile's 172.6 ps
+  against 170 ps.
+- The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases,
+  over the ECO stage's 15 ps allowance (`make views-optimism`); flat timing holds +3.5 ps at FF.
 - The tile stands at 66.3% after placement and 70.5% routed in the outline frozen at 58% (the
   floorplan check's utilization item, listed in `signoff/pending`; CI counts it as open). It routes
   without violations and meets timing.
 - Review rows Y1 to Y3 (doc/design_review.rst): the width rule can still decide a narrow width when
   a lane locks alone after a line reset, keeps an open width after a lane leaves the link, and
   misses the reports of the cycle that enters Configuration. They are not covered by a bench run.
-- `make views-optimism` (hold through the tile's view against flat timing, both ways across the
-  tiles' edge, at FF) has run only on placed databases, where the 0.89 derate was not pessimistic
-  enough on 24 of 40 paths out of the tiles; it has not run on final databases, so neither the
-  15 ps allowance nor the derate is measured on release 1.2.
 - The patch rounds (route only changed nets) stay off; each repair and ECO round routes the whole
   die in about 36 minutes (runs/release-1.1.rst).
 - Design review rows K1 to K6 stay open. DRC runs on the windows that sign-off draws, not on the
