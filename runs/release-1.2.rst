@@ -406,8 +406,9 @@ release 1.2 and takes the run about 2 minutes past the 20 minutes aimed at. A cl
 A clean clone of ``e178644``, where the changed-logic check runs beside the top's function checks,
 passed ``.ci/run`` with an empty HOME on 3 jobs (``CI_JOBS=3``, ``CHANGED_LOGIC_JOBS=3``), niced
 beside the top's third ECO round and its sign-off runs, in 1,849 s: 13 passed, the floorplan check
-open as above. The top's function checks took 1,320 s there; the idle time with the default jobs
-was not measured.
+open as above. The top's function checks took 1,320 s there. A clean clone of ``e979c9c`` on an otherwise idle
+machine with the default 8 jobs passed in 1,261 s (13 passed, 1 open), about a minute past the
+20 minutes aimed at (1,309 s before the change).
 
 What was not run
 ----------------

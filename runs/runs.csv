@@ -78,3 +78,4 @@ release-1.2-top-eco-taps-v2,ltssm_top,eco,49.9,,-0.7,,0,,ECO stage of 8494fc3 on
 release-1.2-top-eco-taps-v3,ltssm_top,eco,52.0,,5.0,,0,,third ECO round (e178644 runs up to three) on v2's round 2: 11 cells changed; SS setup +52.0 TT hold +11.5 FF hold +5.0 ps; port registers at most 21.9 ps from the mean; mean arrival 340.9 ps at SS; the record build of the top
 ci-clean-clone-e178644,both,ci,,,,,,,clean clone of e178644 with an empty HOME on 3 jobs niced beside the top's third ECO round and sign-off: 13 passed and 1 open (floorplan utilization) in 1849 s; the changed-logic check ran beside the top's function checks
 release-1.2-top-record,ltssm_top,signoff,51.7,,4.9,,0,5355.6,record build of the top (tile of 60ecacc; ECO stage of e178644; three rounds): ltssm_tile SIGNOFF PASS (record compared); ltssm_top --record SIGNOFF PASS (29 passed; 23 figures written); port skew 24.5 ps; mean arrival 340.9 ps SS; 123.07 mW; flat +24.5/+3.5 ps; views-optimism 17.5 ps against 15 (fail)
+ci-clean-clone-e979c9c,both,ci,,,,,,,clean clone of e979c9c with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 1261 s
