@@ -129,8 +129,8 @@ both SIGNOFF PASS; release 1.0's are in the records that the release 1.1 column 
 | Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | `signoff/pending` |
 | Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | `make check-floorplan-top` |
 | SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | the tile's clock-tree stage |
-| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.46% | sign-off's coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top both bars passed | sign-off's mutant check |
+| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | sign-off's coverage check; runs/release-1.2.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | sign-off's mutant check; runs/release-1.2.rst |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | runs/release-1.2.rst |
 | Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | runs/release-1.2.rst |
 
