@@ -410,12 +410,86 @@ open as above. The top's function checks took 1,320 s there. A clean clone of ``
 machine with the default 8 jobs passed in 1,261 s (13 passed, 1 open), about a minute past the
 20 minutes aimed at (1,309 s before the change).
 
+Closing run
+-----------
+
+A clone of commit ``9b9bc55`` in a folder beside the specification's lock, with ``build/`` a link
+to an empty cache folder, ran ``make signoff SIGNOFF_JOBS=12`` on this machine (15 cores,
+47 GiB) from 04:13:32 to 09:58:29 UTC: 344 min 57 s (5.75 h in the target table). At that commit
+``runs/signoff.csv`` holds both rows recorded from the record build above (the tile of
+``60ecacc``, the top with the ECO stage of ``e178644``); no RTL, flow, constraint or Makefile rule
+changed between those commits and ``9b9bc55``. Beside the command ran only the two release runs
+below, each with 3 jobs: the tile's from 05:32 to 06:04 (beside the top's route stage) and the
+top's from 09:19 (beside the top's sign-off run and the checks after it).
+
+Stage times, from each level's ``runtime.txt`` (seconds):
+
+.. code-block:: text
+
+   ltssm_tile  synth 57.7, floorplan 11.1, globalplace 126.6, place 23.9, cts 65.8, route 2688.9,
+               finish 58.4, gds 7.5, views 39.5 + 36.7 + 41.2                (3,157 s, 52.6 min)
+   ltssm_top   synth 25.0, floorplan 10.9, globalplace 62.7, place 19.4, cts 95.2, route 2729.8,
+               repair 5122.5 (2 rounds), eco-extract 19.4, eco-1 2524.6, eco-2 2135.2,
+               eco-3 2358.3, finish 57.8, gds 9.5                          (15,170 s, 4 h 13 min)
+   ltssm_tile sign-off run (3 jobs), beside the top's flow                05:06 to 05:32
+   ltssm_top sign-off run (12 jobs), beside the checks that read no
+     sign-off result                                                     09:19 to 09:43 (drc 1,398 s)
+   checks after it (flat timing, views' optimism, scan shift, census,
+     target table)                                                       09:43 to 09:58
+
+The command missed the 5 hours aimed at by 45 minutes. The top's route stage and its two repair
+and three ECO rounds, each of which routes the whole die, took 14,870 s (4 h 8 min) of it, and the tile's detailed route took 2,689 s against release 1.1's 1,455 s for 1,986 more
+cells in the same outline (70.5% routed against 63.9%).
+
+Every database came out as in the record build: the repair stage changed 478 and then 84 cells
+(FF hold -12.3, -2.9 and +4.5 ps after each round), and the ECO rounds read, as in the record
+build, port registers at most 28.8, 21.6 and 21.9 ps from the mean and FF hold -9.4, -0.7 and
++5.0 ps after rounds 1, 2 and 3. The command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults (record 23 of 23)
+   SIGNOFF PASS ltssm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     (record 25 of 25; levels 1 of 1)
+   figures (top): synth_cells=27138 cell_area_um2=5355.6 wire_length_um=4.3912e+05
+     power_mw=123.07 setup_slack_ns=0.051662 hold_slack_ns=0.004853 timed_endpoints=38343
+   own checks that pass: check-floorplan-top, check-bumps, fourstate, check-timestamp,
+     check-scan-exceptions, check-freeze (26 files), check-views (26 and 25 items),
+     check-pin-tables, check-changed-logic (19 of 19 mutants killed, 3 of 3 new runs fail on
+     release 1.1), flat-timing (setup +24.5 ps SS, hold +3.5 ps FF, both modes; the tiles'
+     registers 27.6 ps after the spine's at SS, 29.1 ps at FF), scan-shift, clock-census of
+     both levels
+   own checks that fail, each only on items of signoff/pending:
+     check-floorplan-tile   FAIL utilization 66.3% (target 58% +-3)
+                            (check_floorplan_utilization)
+     views-optimism         FAIL (20 failures in 40 paths into the tiles and 40 out of them);
+                            into tile 7 up to 17.5 ps against 15.0 (check_views_optimism)
+     check-targets          FAIL (49 targets, 5 failed, 0 not run): tile utilization 66.3%,
+                            top mean arrival 340.9 ps, tile mean 172.58 ps, views' optimism
+                            17.5 ps, make signoff 5.75 h (check_targets)
+
+The command ends with make's status 2, since those three checks fail; sign-off itself said SIGNOFF
+PASS at both levels, the record compared.
+
+On the same build, each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/ltssm_tile.toml --release -j 3 --out build/signoff/release-tile
+     SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+     levels, faults (record 23 of 23; 31 min)
+   signoff run signoff/ltssm_top.toml --release -j 3 --out build/signoff/release-top
+     still running when this record was committed (section updated below when it ends)
+
+``runs/figures/top_routed.png`` is drawn from this run's top GDS by ``scripts/layout_picture.py``
+(1600 pixels wide, GDS layers up to 70, M7).
+
 What was not run
 ----------------
 
 - In the first build's command, flat timing, the views' hold optimism, scan shift, the clock
   census and the target table did not run (the command was stopped); they ran on the second build
   of the top (section Sign-off of the second build).
-- No ``make signoff`` from an empty ``build/`` at a commit whose ``runs/signoff.csv`` holds both
-  levels of this build, and no ``--release`` run of the top.
-
+- The closing run's own checks that fail are listed above, each with its row of
+  ``signoff/pending``; they were not waived.

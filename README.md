@@ -7,19 +7,17 @@ writes a 128-bit record for every change to the trace buffer controller, one rec
 It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`) under one top
 (`ltssm_top`), with an AHB-Lite register port on a 400 MHz fabric clock.
 
-![The routed top of release 1.1, M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
+![The routed top of release 1.2 (closing run of 9b9bc55), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.2 is not yet released; release 1.1 (commit `8eceb11`) stays the signed-off
-release.** Release 1.2 classifies modified training sets as the base specification lays them out,
-reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`, and keeps the link width open
-after a line reset until every lane is numbered (review rows X1 to X3). Both levels of release 1.2
-have passed sign-off on their build, and both rows of `runs/signoff.csv` are recorded from it: the
-tile from one `make signoff SIGNOFF_JOBS=12` from an empty `build/` (RTL and flow of `60ecacc`),
-and the top from the same build with its ECO stage run again by the flow of commit `e178644`,
-which retimes whole clock taps before it moves any port register (runs/release-1.2.rst, Second
-build of the top, and Sign-off of the second build). What closes the release is one `make
-signoff` from an empty `build/` at the release commit that says SIGNOFF PASS at both levels with
-this record, then `--release` at both levels; it has not been run (Open items).
+**Status: release 1.2 is signed off at commit `9b9bc55`.** It classifies modified training sets
+as the base specification lays them out, reports their fields in `LANE_ALT` and the new
+`LANE_ALT_INFO`, and keeps the link width open after a line reset until every lane is numbered
+(review rows X1 to X3). One `make signoff SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55`,
+whose `runs/signoff.csv` holds both rows recorded from the earlier record build, said SIGNOFF
+PASS at both levels with the record compared, and `signoff run --release` passed at both levels
+on that build (runs/release-1.2.rst, Closing run). Every own check of that command passed except
+the rows listed in `signoff/pending` (Open items); among them, the command took 5 h 45 min against
+the 5 hours aimed at.
 
 ## Releases
 
@@ -27,12 +25,14 @@ this record, then `--release` at both levels; it has not been run (Open items).
 |---|---|---|
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
-| 1.2 (not released) | RTL of `60ecacc`, flow of `e178644`; both levels recorded from their build, closing run not made | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
+| 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`:
 
 ```
+git worktree add ../coquimbo-1.2 9b9bc55
+cd ../coquimbo-1.2 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.1 8eceb11
 cd ../coquimbo-1.1 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.0 f7ddcd7
@@ -43,9 +43,9 @@ Each command ends with status 2 while rows of its `signoff/pending` are open. Re
 gave SIGNOFF PASS at the tile and, before its record was written, FAIL on `record` alone at the top
 (runs/release-1.1.rst). No file that the flow or sign-off reads changed between `e81bb74` and
 `f7ddcd7` except the recorded figures, and the same flow files in a clone of `8813bd1` rebuilt
-release 1.0 to the same figures in 6 h 36 min (runs/signoff-clean.rst). Release 1.2's work so far
-is built the same way from the head of this repository; its closing run has not been made (Open
-items). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
+release 1.0 to the same figures in 6 h 36 min (runs/signoff-clean.rst). Release 1.2's command
+at `9b9bc55` gave SIGNOFF PASS at both levels, with the same figures as the record build, in
+5 h 45 min (runs/release-1.2.rst, Closing run). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
 testbench and model, which this release changed. The RTL is frozen again on release 1.2's change
 (`make check-freeze`).
 
@@ -103,9 +103,10 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 ## Targets and measured results
 
 Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7e1d28`), signed
-off at both levels. Release 1.2's are those of its record build in runs/release-1.2.rst: the tile
-of `60ecacc` and the top with the ECO stage of `e178644` (section Sign-off of the second build),
-both SIGNOFF PASS; release 1.0's are in the records that the release 1.1 column names.
+off at both levels. Release 1.2's are those of its closing run at `9b9bc55` (runs/release-1.2.rst,
+Closing run), which rebuilt the record build's figures exactly (the tile of `60ecacc` and the top
+with the ECO stage of `e178644`, section Sign-off of the second build); release 1.0's are in the
+records that the release 1.1 column names.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -123,7 +124,7 @@ both SIGNOFF PASS; release 1.0's are in the records that the release 1.1 column 
 | Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | runs/release-1.2.rst |
 | Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | runs/release-1.2.rst |
 | Power at the peak window | below release 1.0's (tile 13.57 mW, top 131.93 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | runs/release-1.2.rst |
-| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **open**: not shown; the record build ran in parts, and the ECO stage now runs up to three whole-die rounds (about 37 min each) | runs/release-1.2.rst |
+| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | runs/release-1.2.rst, Closing run |
 | Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | runs/release-1.2.rst |
 | Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | runs/release-1.2.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | `signoff/pending` |
@@ -160,7 +161,7 @@ the top 108 min, of which 38 in its route stage and 32 each in one repair round 
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
 1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs, and a clean clone of
-`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at.
+`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -171,10 +172,9 @@ lists them.
 
 `signoff/pending` lists what fails. In short:
 
-- Release 1.2 is not released: its closing `make signoff` from an empty `build/` at the release
-  commit, with both rows of `runs/signoff.csv` recorded from the record build, has not been run,
-  nor `--release` at the top. Its stage times suggest more than 5 hours (three whole-die ECO
-  rounds of about 37 minutes and two repair rounds), so the 5-hour target is likely missed.
+- `make signoff` from an empty `build/` took 5 h 45 min at release 1.2, against the 5 hours aimed
+  at: the top's route stage and its two repair and three ECO rounds each route the whole die again
+  (runs/release-1.2.rst, Closing run).
 - The top's mean clock arrival is 340.9 ps at SS against the 330 ps target, and the tile's 172.6 ps
   against 170 ps.
 - The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases,
