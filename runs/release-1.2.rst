@@ -480,7 +480,8 @@ On the same build, each with its own ``--out``:
      SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
      levels, faults (record 23 of 23; 31 min)
    signoff run signoff/ltssm_top.toml --release -j 3 --out build/signoff/release-top
-     still running when this record was committed (section updated below when it ends)
+     SIGNOFF PASS ltssm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     (record 25 of 25; 09:19 to 11:38, mutants 4,637 s and drc 4,701 s on 3 jobs)
 
 ``runs/figures/top_routed.png`` is drawn from this run's top GDS by ``scripts/layout_picture.py``
 (1600 pixels wide, GDS layers up to 70, M7).

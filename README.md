@@ -9,13 +9,13 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top of release 1.2 (closing run of 9b9bc55), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.2 is built and signed off at commit `9b9bc55`; its top's release run is still to be recorded.** It classifies modified training sets
+**Status: release 1.2 is signed off at commit `9b9bc55`.** It classifies modified training sets
 as the base specification lays them out, reports their fields in `LANE_ALT` and the new
 `LANE_ALT_INFO`, and keeps the link width open after a line reset until every lane is numbered
 (review rows X1 to X3). One `make signoff SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55`,
 whose `runs/signoff.csv` holds both rows recorded from the earlier record build, said SIGNOFF
-PASS at both levels with the record compared; on that build `signoff run --release` passed at the
-tile, and at the top it was still running at this commit (runs/release-1.2.rst, Closing run). Every own check of that command passed except
+PASS at both levels with the record compared, and `signoff run --release` passed at both levels
+on that build (runs/release-1.2.rst, Closing run). Every own check of that command passed except
 the rows listed in `signoff/pending` (Open items); among them, the command took 5 h 45 min against
 the 5 hours aimed at.
 
