@@ -82,3 +82,4 @@ ci-clean-clone-e979c9c,both,ci,,,,,,,clean clone of e979c9c with an empty HOME o
 release-1.2-closing,both,signoff,51.7,,4.9,,0,5355.6,closing run: make signoff SIGNOFF_JOBS=12 from an empty build/ in a clone of 9b9bc55 beside the lock in 20697 s (5.75 h against 5); ltssm_tile SIGNOFF PASS (28 passed; record 23 of 23) and ltssm_top SIGNOFF PASS (30 passed; record 25 of 25) with the record build's figures; own checks pass but check-floorplan-tile (utilization 66.3%); views-optimism (17.5 ps against 15) and check-targets (5 of 49 failed); all listed in signoff/pending
 release-1.2-release-tile,ltssm_tile,signoff,30.1,,8.7,,0,5352.3,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_tile (28 passed; record 23 of 23)
 release-1.2-release-top,ltssm_top,signoff,51.7,,4.9,,0,5355.6,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25) in about 2 h 19 min
+ci-clean-clone-999ccb4,both,ci,,,,,,,clean clone of 999ccb4 with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 839 s
