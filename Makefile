@@ -206,6 +206,7 @@ clean:
 
 # Own checks
 STA ?= sta -no_init -exit
+PYTHON_EXE ?= python3
 CHECKS := build/checks
 
 .PHONY: ci check-changed-logic release-1.1-patch check-floorplan-tile check-floorplan-top fourstate check-timestamp scan-shift scan-shift-placed flat-timing \
@@ -301,6 +302,18 @@ clock-census-tile:
 	@$(MAKE) --no-print-directory clock-census LEVEL=ltssm_tile SOURCE=6_final
 clock-census-top:
 	@$(MAKE) --no-print-directory clock-census LEVEL=ltssm_top SOURCE=6_final
+
+# The tile by unit: cells, area and flops of the synthesized netlist and area after placement, and a
+# picture of the placed tile with its units in colour (runs/figures/tile_units.png)
+.PHONY: unit-table unit-picture
+unit-table: $(TILE)/3_placed.odb
+	@mkdir -p $(CHECKS)
+	UNIT_DIR=$(TILE) $(OPENROAD) scripts/unit_table.tcl > $(CHECKS)/unit_table.log 2>&1; s=$$?; grep -v -E "^(OpenROAD|Features|This program|Components)" $(CHECKS)/unit_table.log; exit $$s
+
+unit-picture: $(TILE)/3_placed.odb
+	@mkdir -p $(CHECKS)
+	UNIT_DATABASE=$(TILE)/3_placed.odb UNIT_BOXES=$(CHECKS)/unit_boxes.txt $(OPENROAD) scripts/unit_boxes.tcl > $(CHECKS)/unit_boxes.log 2>&1 || { tail -5 $(CHECKS)/unit_boxes.log; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py $(CHECKS)/unit_boxes.txt runs/figures/tile_units.png 1200
 
 # Sign-off: the signoff command on both levels, then the project's own checks on its results.
 # The tile's sign-off run goes alongside the top's flow, which only reads the tile's results, and the

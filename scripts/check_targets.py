@@ -22,24 +22,27 @@ RAILS = ("VDD", "VSS")
 # implementation guide assume. Sign-off holds each level's port registers to 50 ps, which is looser.
 SKEW_BUDGET_PS = 30.0
 
-# Release 1.1: clock latency, hold buffers, power and run time against release 1.0
+# Clock latency, hold buffers and run time (release 1.1 on), and power below release 1.2's
+# signed-off figures (release 1.3)
 MEAN_ARRIVAL_LIMIT_PS = {"ltssm_tile": 170.0, "ltssm_top": 330.0}
 HOLD_BUFFER_LIMIT = {"ltssm_tile": 2000, "ltssm_top": 5200}
-RELEASE_POWER_MW = {"ltssm_tile": 13.5742, "ltssm_top": 131.9295}
+RELEASE_POWER_MW = {"ltssm_tile": 12.8910, "ltssm_top": 123.0678}
+POWER_RELEASE = "1.2"
 SIGNOFF_HOURS = 5.0
 SIGNOFF_JOBS = 12
 
-# Release 1.2: synthesized cells within the ceilings, and the change's cost against release 1.1's
-# signed-off figures (runs/release-1.1.rst)
+# Synthesized cells within the ceilings, and the change against release 1.2's signed-off figures
+# (runs/release-1.2.rst, Closing run)
 SYNTH_CELL_CEILING = {"ltssm_tile": 50000, "ltssm_top": 28000}
 COVERAGE_PCT = 90.0
-RELEASE_11 = {
-    "ltssm_tile": {"synth_cells": 33053, "cell_area_um2": 4851.63, "power_mw": 12.092,
-                   "setup_ps": {"SS": 39.2, "TT": 322.1, "FF": 380.7},
-                   "hold_ps": {"SS": 28.1, "TT": 17.4, "FF": 9.2}},
-    "ltssm_top": {"synth_cells": 26934, "cell_area_um2": 5294.07, "power_mw": 116.533,
-                  "setup_ps": {"SS": 30.6, "TT": 159.2, "FF": 212.2},
-                  "hold_ps": {"SS": 17.8, "TT": 9.5, "FF": 4.6}},
+BASE_RELEASE = "1.2"
+BASE_FIGURES = {
+    "ltssm_tile": {"synth_cells": 35039, "cell_area_um2": 5352.26, "power_mw": 12.891, "utilisation_pct": 70.50,
+                   "setup_ps": {"SS": 30.1, "TT": 294.8, "FF": 355.2},
+                   "hold_ps": {"SS": 30.0, "TT": 18.1, "FF": 8.7}},
+    "ltssm_top": {"synth_cells": 27138, "cell_area_um2": 5355.64, "power_mw": 123.068, "utilisation_pct": 79.31,
+                  "setup_ps": {"SS": 51.7, "TT": 159.7, "FF": 213.9},
+                  "hold_ps": {"SS": 22.7, "TT": 11.5, "FF": 4.9}},
 }
 CORNERS = ("SS", "TT", "FF")
 
@@ -292,10 +295,10 @@ def hold_buffer_figures(table, census):
 
 
 def power_figures(table, folder):
-    """Power at the peak window against release 1.0's, with the saving"""
+    """Power at the peak window against the release named, with the saving"""
     for level in LEVELS:
         target = f"{level} power at the peak window"
-        limit = f"below {RELEASE_POWER_MW[level]:.4f} mW (release 1.0)"
+        limit = f"below {RELEASE_POWER_MW[level]:.4f} mW (release {POWER_RELEASE})"
         path = Path(folder) / level / "report.json"
         figures = json.loads(path.read_text()).get("figures", {}) if path.exists() else {}
         if "power_mw" not in figures:
@@ -309,7 +312,7 @@ def power_figures(table, folder):
 
 
 def cell_figures(table, folder):
-    """Coverage, synthesized cells against the ceilings, and the change's cost against release 1.1"""
+    """Coverage, synthesized cells against the ceilings, and the change against the base release"""
     for level in LEVELS:
         path = Path(folder) / level / "report.json"
         figures = json.loads(path.read_text()).get("figures", {}) if path.exists() else {}
@@ -326,24 +329,25 @@ def cell_figures(table, folder):
         else:
             table.bound(target, int(figures["synth_cells"]), SYNTH_CELL_CEILING[level], "", str(path))
 
-        # Cost against release 1.1, reported
-        before = RELEASE_11[level]
+        # Change against the base release, reported
+        before = BASE_FIGURES[level]
         for name, label, unit, scale in (("synth_cells", "synthesized cells", "", 1),
                                          ("cell_area_um2", "cell area", " um2", 1),
+                                         ("utilisation_pct", "routed utilization", "%", 1),
                                          ("power_mw", "power at the peak window", " mW", 1)):
             if name not in figures:
-                table.missing(f"{level} {label} against release 1.1", "reported", f"no {name} in {path}")
+                table.missing(f"{level} {label} against release {BASE_RELEASE}", "reported", f"no {name} in {path}")
                 continue
-            value = figures[name] * scale
+            value = round(figures[name] * scale, 2)
             change = value - before[name]
-            table.info(f"{level} {label} against release 1.1",
+            table.info(f"{level} {label} against release {BASE_RELEASE}",
                        f"{value:g}{unit} ({change:+.4g}{unit}, {100 * change / before[name]:+.1f}%)", str(path))
         for kind in ("setup", "hold"):
             modes = ("func",) if kind == "setup" else ("func", "shift")
             for corner in CORNERS:
                 keys = [f"{kind}_slack_{mode}_{corner}_ns" for mode in modes]
                 absent = [key for key in keys if key not in figures]
-                target = f"{level} {kind} slack at {corner} against release 1.1"
+                target = f"{level} {kind} slack at {corner} against release {BASE_RELEASE}"
                 if absent:
                     table.missing(target, "reported", f"no {', '.join(absent)} in {path}")
                     continue
