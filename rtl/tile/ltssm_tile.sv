@@ -40,6 +40,7 @@ module ltssm_tile
   logic [3:0]                   lane_enable;
   logic [15:0]                  event_filter;
   logic [63:0]                  time_stage0;
+  logic [63:0]                  pin_stamp;
 
   logic [19:0]  build_valid;
   logic [255:0] build_event_stamp;
@@ -76,6 +77,12 @@ module ltssm_tile
     time_stage0 <= timestamp;
   end
 
+  // Derive the arrival time of the pin changes now in stage 3 of every lane. The counter advances
+  // every cycle, so subtracting is cheaper than carrying a copy down the pipeline.
+  always_ff @(posedge line_clk) begin
+    pin_stamp <= time_stage0 - 64'(BUILD_LATENCY - 2);
+  end
+
   // Lane pipelines
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_pipeline u_lane (
@@ -91,6 +98,7 @@ module ltssm_tile
       .lane_eidle(lane_eidle[lane]),
       .lane_rate(lane_rate[3*lane +: 3]),
       .time_stage0(time_stage0),
+      .pin_stamp(pin_stamp),
       .build_valid(build_valid[5*lane +: 5]),
       .build_event_stamp(build_event_stamp[64*lane +: 64]),
       .build_event_merged(build_event_merged[lane]),

@@ -8,7 +8,7 @@ module record_builder
   input  logic                  test_mode,
   input  logic                  lane_enable,
   input  logic [15:0]           event_filter,
-  input  logic [63:0]           arrival_time,
+  input  logic [63:0]           pin_stamp,
   input  logic                  idle_enter,
   input  logic                  idle_exit,
   input  logic                  rate_change,
@@ -40,7 +40,6 @@ module record_builder
 
   logic [EVENT_BITS-1:0] pin_events_q;
   logic [EVENT_BITS-1:0] pin_events;
-  logic [63:0]           pin_stamp_q;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -55,12 +54,6 @@ module record_builder
       state_rate <= lane_rate;
       state_idle <= lane_idle;
     end
-  end
-
-  // Derive the arrival time of the pin change now in stage 3. The counter advances every
-  // cycle, so subtracting is cheaper than carrying a copy down the pipeline.
-  always_ff @(posedge clock) begin
-    pin_stamp_q <= arrival_time - 64'(BUILD_LATENCY - 2);
   end
 
   // Build the records
@@ -110,7 +103,7 @@ module record_builder
 
   // Keep the set's stamp when folding
   always_ff @(posedge event_clock) begin
-    build_event_stamp <= set_any ? set_stamp : pin_stamp_q;
+    build_event_stamp <= set_any ? set_stamp : pin_stamp;
   end
 
 endmodule
