@@ -40,10 +40,11 @@ module ltssm_tile
   logic [3:0]                   lane_enable;
   logic [15:0]                  event_filter;
   logic [63:0]                  time_stage0;
+  logic [63:0]                  pin_stamp_stage3;
   logic [63:0]                  pin_stamp;
 
   logic [19:0]  build_valid;
-  logic [255:0] build_event_stamp;
+  logic [3:0]   build_event_from_set;
   logic [3:0]   build_event_merged;
   logic [255:0] build_set_stamp;
   logic [175:0] build_event_payload;
@@ -77,10 +78,11 @@ module ltssm_tile
     time_stage0 <= timestamp;
   end
 
-  // Derive the arrival time of the pin changes now in stage 3 of every lane. The counter advances
-  // every cycle, so subtracting is cheaper than carrying a copy down the pipeline.
+  // Derive the arrival time of the pin changes whose records are now in the builders' registers.
+  // The counter advances every cycle, so subtracting is cheaper than carrying a copy down the pipeline.
   always_ff @(posedge line_clk) begin
-    pin_stamp <= time_stage0 - 64'(BUILD_LATENCY - 2);
+    pin_stamp_stage3 <= time_stage0 - 64'(BUILD_LATENCY - 2);
+    pin_stamp <= pin_stamp_stage3;
   end
 
   // Lane pipelines
@@ -98,9 +100,8 @@ module ltssm_tile
       .lane_eidle(lane_eidle[lane]),
       .lane_rate(lane_rate[3*lane +: 3]),
       .time_stage0(time_stage0),
-      .pin_stamp(pin_stamp),
       .build_valid(build_valid[5*lane +: 5]),
-      .build_event_stamp(build_event_stamp[64*lane +: 64]),
+      .build_event_from_set(build_event_from_set[lane]),
       .build_event_merged(build_event_merged[lane]),
       .build_set_stamp(build_set_stamp[64*lane +: 64]),
       .build_event_payload(build_event_payload[44*lane +: 44]),
@@ -126,7 +127,8 @@ module ltssm_tile
     .test_mode(test_mode),
     .tile_index(tile_index),
     .build_valid(build_valid),
-    .build_event_stamp(build_event_stamp),
+    .build_event_from_set(build_event_from_set),
+    .pin_stamp(pin_stamp),
     .build_event_merged(build_event_merged),
     .build_set_stamp(build_set_stamp),
     .build_event_payload(build_event_payload),

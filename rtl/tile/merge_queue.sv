@@ -8,7 +8,8 @@ module merge_queue
   input  logic         test_mode,
   input  logic [2:0]   tile_index,
   input  logic [19:0]  build_valid,
-  input  logic [255:0] build_event_stamp,
+  input  logic [3:0]   build_event_from_set,
+  input  logic [63:0]  pin_stamp,
   input  logic [3:0]   build_event_merged,
   input  logic [255:0] build_set_stamp,
   input  logic [175:0] build_event_payload,
@@ -149,7 +150,7 @@ module merge_queue
       logic        count_full;
 
       if (code == EVENT_SLOT) begin : g_event
-        assign new_stamp = build_event_stamp[64*lane +: 64];
+        assign new_stamp = build_event_from_set[lane] ? build_set_stamp[64*lane +: 64] : pin_stamp;
         assign new_payload = build_event_payload[44*lane +: 44];
         assign payload_used = EVENT_PAYLOAD_USED;
       end else if (code == 1) begin : g_link

@@ -8,7 +8,6 @@ module record_builder
   input  logic                  test_mode,
   input  logic                  lane_enable,
   input  logic [15:0]           event_filter,
-  input  logic [63:0]           pin_stamp,
   input  logic                  idle_enter,
   input  logic                  idle_exit,
   input  logic                  rate_change,
@@ -27,7 +26,7 @@ module record_builder
   output logic [2:0]            state_rate,
   output logic                  state_idle,
   output logic [4:0]            build_valid,
-  output logic [63:0]           build_event_stamp,
+  output logic                  build_event_from_set,
   output logic                  build_event_merged,
   output logic [63:0]           build_set_stamp,
   output logic [EVENT_BITS-1:0] build_event_mask,
@@ -60,7 +59,6 @@ module record_builder
 
   logic set_any;
   logic pin_any;
-  logic event_clock;
 
   // Add the lock lost to the pins
   always_comb begin
@@ -85,25 +83,15 @@ module record_builder
     end
   end
 
-  // Register event fields and stamps
+  // Register event fields and the set's stamp. A set's event keeps the set's stamp when a pin
+  // change folds into it, and the merge queue takes the pin stamp otherwise.
   always_ff @(posedge clock) begin
     build_event_mask <= (set_valid ? set_events : '0) | pin_events;
     build_event_rate <= state_rate;
     build_event_polarity <= polarity;
     build_event_locked <= lock_state;
+    build_event_from_set <= set_any;
     build_set_stamp <= set_stamp;
-  end
-
-  clock_gate u_event_gate (
-    .clock(clock),
-    .enable(set_any || pin_any),
-    .test_enable(test_mode),
-    .gated_clock(event_clock)
-  );
-
-  // Keep the set's stamp when folding
-  always_ff @(posedge event_clock) begin
-    build_event_stamp <= set_any ? set_stamp : pin_stamp;
   end
 
 endmodule
