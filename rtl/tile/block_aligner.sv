@@ -15,6 +15,7 @@ module block_aligner
   input  logic        pin_idle,
   input  logic [2:0]  pin_rate,
   input  logic [63:0] arrival_time,
+  input  logic [63:0] arrival_time_1,
   output logic        aligned_valid,
   output logic [31:0] aligned_data,
   output logic [3:0]  aligned_k,
@@ -67,9 +68,45 @@ module block_aligner
   always_ff @(posedge window_clock) begin
     window <= {word_data, window[95:32]};
     window_k <= {word_k, window_k[7:4]};
-    time_newest <= arrival_time;
-    time_middle <= time_newest;
-    time_oldest <= time_middle;
+  end
+
+  // Take the newest word's time from the tile's register one stage after stage 0, and hold the two
+  // older times one cycle behind the window. A stamp is loaded only in the cycle after a shift, so
+  // these equal the window's own times whenever they are read.
+  if (ALIGN_OFFSETS == 32) begin : g_shared_time
+    logic        window_shifted;
+    logic        time_clock;
+    logic [63:0] time_held_newer;
+    logic [63:0] time_held_older;
+
+    // Follow the shifts without reset, since the window also shifts in reset
+    always_ff @(posedge clock) begin
+      window_shifted <= word_valid;
+    end
+
+    clock_gate u_time_gate (
+      .clock(clock),
+      .enable(window_shifted),
+      .test_enable(test_mode),
+      .gated_clock(time_clock)
+    );
+
+    always_ff @(posedge time_clock) begin
+      time_held_newer <= arrival_time_1;
+      time_held_older <= time_held_newer;
+    end
+
+    assign time_newest = arrival_time_1;
+    assign time_middle = time_held_newer;
+    assign time_oldest = time_held_older;
+  end else begin : g_own_time
+    // With fewer offsets a held window is also searched in cycles without a word, so each word
+    // keeps its own time.
+    always_ff @(posedge window_clock) begin
+      time_newest <= arrival_time;
+      time_middle <= time_newest;
+      time_oldest <= time_middle;
+    end
   end
 
   // Follow the idle and rate pins

@@ -40,7 +40,7 @@ module ltssm_tile
   logic [3:0]                   lane_enable;
   logic [15:0]                  event_filter;
   logic [63:0]                  time_stage0;
-  logic [63:0]                  pin_stamp_stage3;
+  logic [63:0]                  time_stage1;
   logic [63:0]                  pin_stamp;
 
   logic [19:0]  build_valid;
@@ -73,16 +73,16 @@ module ltssm_tile
     end
   end
 
-  // Stamp of the words that stage 0 samples at the same edge
+  // Stamp of the words that stage 0 samples at the same edge, and of those it sampled one edge earlier
   always_ff @(posedge line_clk) begin
     time_stage0 <= timestamp;
+    time_stage1 <= time_stage0;
   end
 
   // Derive the arrival time of the pin changes whose records are now in the builders' registers.
   // The counter advances every cycle, so subtracting is cheaper than carrying a copy down the pipeline.
   always_ff @(posedge line_clk) begin
-    pin_stamp_stage3 <= time_stage0 - 64'(BUILD_LATENCY - 2);
-    pin_stamp <= pin_stamp_stage3;
+    pin_stamp <= time_stage1 - 64'(BUILD_LATENCY - 2);
   end
 
   // Lane pipelines
@@ -100,6 +100,7 @@ module ltssm_tile
       .lane_eidle(lane_eidle[lane]),
       .lane_rate(lane_rate[3*lane +: 3]),
       .time_stage0(time_stage0),
+      .time_stage1(time_stage1),
       .build_valid(build_valid[5*lane +: 5]),
       .build_event_from_set(build_event_from_set[lane]),
       .build_event_merged(build_event_merged[lane]),
