@@ -338,6 +338,10 @@ RTL instantiates, drives one buffer well: with the leaves of each gate hung on t
 the gated flops arrived about 50 ps later. And each window gate needs three buffers below it for
 its 265 flops, so those branches set the latency to which the builder balances the rest.
 
+The figures above are release 1.2's. Since then each aligner's window gate holds only the words and
+their K flags, and the times of the two older words have a gate of their own with 128 flops, so
+the largest gate is smaller. The tree has not been rebuilt for this yet.
+
 .. list-table:: Tile clock arrival at the registers in the views (extracted, no port driver)
    :header-rows: 1
 

@@ -97,8 +97,11 @@ counted in edges. Every record's stamp is such an arrival time:
 - a merged record keeps the stamp of the first record folded into it.
 
 The stamp is fixed at stage 2 of the tile pipeline, three cycles after the tile's input pin, on
-every lane, rate and bit offset (limit: 6 cycles). It is selected from the arrival times held for
-each word of the aligner's window, so it is exact for any pattern of valid cycles. Two sets whose first bits arrive in the same
+every lane, rate and bit offset (limit: 6 cycles). It is selected from the arrival times of the
+words in the aligner's window, so it is exact for any pattern of valid cycles. With
+``ALIGN_OFFSETS`` = 32 the newest word's time comes from a tile register one stage after stage 0,
+which all four lanes share, and each aligner holds the times of the two older words. With 16
+offsets each aligner holds all three. Two sets whose first bits arrive in the same
 cycle on different lanes therefore carry equal stamps.
 
 Tile pipeline
