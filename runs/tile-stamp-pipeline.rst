@@ -99,6 +99,42 @@ the builders. The untouched units move by a few um2 from one synthesis to the ne
 maps the whole tile at once: a trial with a different form of the pin stamp's subtraction left the
 merge queue's RTL as it was and moved its area from 1,304.9 to 1,318.4 um2.
 
+After the last step, ``make place-tile`` (run with two threads instead of the flow's four)
+placed the tile at 61.7%, still above the floorplan check's 61%:
+
+.. code-block:: text
+
+   cell_area_um2 4678.3
+   core_area_um2 7634.5
+   utilization_pct 61.7
+   setup_slack_ps 96.5
+   hold_slack_ps 19.1
+
+.. list-table:: After placement
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.2
+     - Shorter stamp pipeline
+   * - cells
+     - 34,733
+     - 32,708
+   * - cell area
+     - 5,031.8 um2
+     - 4,678.3 um2
+   * - utilization
+     - 66.3%
+     - 61.7%
+   * - worst setup slack at SS (ideal clock)
+     - 100.3 ps
+     - 96.5 ps
+
+The worst path is still the exit-pattern search into ``lock_inverted``. On the placed tile the
+paths that changed keep wide margins at SS: 450 ps from ``time_stage1`` (into ``pin_stamp``
+through the subtraction), 460 ps into the event slots' stamps (from ``build_event_from_set``
+through its buffered select), and 178 ps into ``start_stamp``, whose worst path is the stamp
+source select rather than the shared time.
+
 Checks
 ------
 
@@ -106,7 +142,4 @@ Every step passed ``signoff run signoff/ltssm_top.toml --only lock,design,bench`
 items). The last step also ran beside release 1.2's tile on all 12 bench runs, with every output
 port of all eight tiles compared in every cycle, and no port differed.
 
-Placement, timing and the clock tree were not run on these steps. The paths that changed are
-short: ``time_stage1`` now drives the stamp select and one register in each of the four lanes, the
-pin stamp drives a select in front of each event slot, and the slot's stamp register sees one
-select more than before.
+Only the last step was placed. The clock tree, routing and sign-off timing were not run.
