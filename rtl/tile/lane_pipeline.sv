@@ -251,7 +251,6 @@ module lane_pipeline
   record_builder u_builder (
     .clock(line_clk),
     .reset(reset),
-    .test_mode(test_mode),
     .lane_enable(lane_enable),
     .event_filter(event_filter),
     .idle_enter(idle_enter),

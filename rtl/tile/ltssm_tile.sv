@@ -73,14 +73,15 @@ module ltssm_tile
     end
   end
 
-  // Stamp of the words that stage 0 samples at the same edge, and of those it sampled one edge earlier
+  // Stamp of the words that stage 0 samples at the same edge and at the edge before
   always_ff @(posedge line_clk) begin
     time_stage0 <= timestamp;
     time_stage1 <= time_stage0;
   end
 
   // Derive the arrival time of the pin changes whose records are now in the builders' registers.
-  // The counter advances every cycle, so subtracting is cheaper than carrying a copy down the pipeline.
+  // The counter advances every cycle, so subtracting is cheaper than carrying a copy down the
+  // pipeline.
   always_ff @(posedge line_clk) begin
     pin_stamp <= time_stage1 - 64'(BUILD_LATENCY - 2);
   end

@@ -5,7 +5,6 @@ module record_builder
 (
   input  logic                  clock,
   input  logic                  reset,
-  input  logic                  test_mode,
   input  logic                  lane_enable,
   input  logic [15:0]           event_filter,
   input  logic                  idle_enter,
