@@ -142,4 +142,10 @@ Every step passed ``signoff run signoff/ltssm_top.toml --only lock,design,bench`
 items). The last step also ran beside release 1.2's tile on all 12 bench runs, with every output
 port of all eight tiles compared in every cycle, and no port differed.
 
+Six mutants of the new logic, each run through every bench run with the changed-logic check's
+machinery, were all caught by the ``burst`` run: the newest time taken from ``time_stage0``, the
+held times clocked every cycle or one cycle late, the event slot always taking the set's stamp,
+the pin stamp one less, and the pin stamp taken one stage early. The four-state reset simulation
+(``make fourstate``) passes.
+
 Only the last step was placed. The clock tree, routing and sign-off timing were not run.
