@@ -5,10 +5,8 @@ module record_builder
 (
   input  logic                  clock,
   input  logic                  reset,
-  input  logic                  test_mode,
   input  logic                  lane_enable,
   input  logic [15:0]           event_filter,
-  input  logic [63:0]           arrival_time,
   input  logic                  idle_enter,
   input  logic                  idle_exit,
   input  logic                  rate_change,
@@ -27,7 +25,7 @@ module record_builder
   output logic [2:0]            state_rate,
   output logic                  state_idle,
   output logic [4:0]            build_valid,
-  output logic [63:0]           build_event_stamp,
+  output logic                  build_event_from_set,
   output logic                  build_event_merged,
   output logic [63:0]           build_set_stamp,
   output logic [EVENT_BITS-1:0] build_event_mask,
@@ -40,7 +38,6 @@ module record_builder
 
   logic [EVENT_BITS-1:0] pin_events_q;
   logic [EVENT_BITS-1:0] pin_events;
-  logic [63:0]           pin_stamp_q;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -57,17 +54,10 @@ module record_builder
     end
   end
 
-  // Derive the arrival time of the pin change now in stage 3. The counter advances every
-  // cycle, so subtracting is cheaper than carrying a copy down the pipeline.
-  always_ff @(posedge clock) begin
-    pin_stamp_q <= arrival_time - 64'(BUILD_LATENCY - 2);
-  end
-
   // Build the records
 
   logic set_any;
   logic pin_any;
-  logic event_clock;
 
   // Add the lock lost to the pins
   always_comb begin
@@ -92,25 +82,15 @@ module record_builder
     end
   end
 
-  // Register event fields and stamps
+  // Register event fields and the set's stamp. A set's event keeps the set's stamp when a pin
+  // change folds into it, and the merge queue takes the pin stamp otherwise.
   always_ff @(posedge clock) begin
     build_event_mask <= (set_valid ? set_events : '0) | pin_events;
     build_event_rate <= state_rate;
     build_event_polarity <= polarity;
     build_event_locked <= lock_state;
+    build_event_from_set <= set_any;
     build_set_stamp <= set_stamp;
-  end
-
-  clock_gate u_event_gate (
-    .clock(clock),
-    .enable(set_any || pin_any),
-    .test_enable(test_mode),
-    .gated_clock(event_clock)
-  );
-
-  // Keep the set's stamp when folding
-  always_ff @(posedge event_clock) begin
-    build_event_stamp <= set_any ? set_stamp : pin_stamp_q;
   end
 
 endmodule
