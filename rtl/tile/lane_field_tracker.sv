@@ -18,6 +18,8 @@ module lane_field_tracker
   input  logic         locked,
   input  logic         lock_gained,
   output logic [31:0]  plain_data,
+  output logic         previous_bit,
+  output logic         precoded_rate,
   input  logic         set_valid,
   input  logic [3:0]   set_feed,
   input  logic         set_training,
@@ -25,6 +27,7 @@ module lane_field_tracker
   input  logic         set_modified,
   input  logic         set_wide,
   input  logic         set_identifier_match,
+  input  logic         set_other_match,
   input  logic [103:0] training_fields,
   input  logic [2:0]   state_rate,
   input  logic         state_idle,
@@ -61,7 +64,6 @@ module lane_field_tracker
   logic        last_bit_q;
   logic [31:0] previous_bits;
   logic [31:0] decode_bits;
-  logic        precoded_rate;
   logic        precoding_q;
   logic        precoding_next;
   logic        decode;
@@ -151,35 +153,7 @@ module lane_field_tracker
     last_bit_q <= aligned_data[31];
   end
 
-  // Check symbols 10 to 13 decoded the other way
-
-  logic [31:0] other_data;
-  logic [3:0]  other_ts1;
-  logic [3:0]  other_ts2;
-  logic [1:0]  other_word_2_q;
-  logic [1:0]  other_match_q;
-  logic        other_match;
-
-  assign other_data = aligned_data ^ scramble_key ^ (decode_bits & {32{!precoding_next}});
-
-  for (genvar position = 0; position < 4; position++) begin : g_other
-    assign other_ts1[position] = other_data[8 * position +: 8] == TS1_IDENTIFIER;
-    assign other_ts2[position] = other_data[8 * position +: 8] == TS2_IDENTIFIER;
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      other_word_2_q <= '0;
-      other_match_q <= '0;
-    end else begin
-      if (aligned_valid && aligned_index == 3'd2) begin
-        other_word_2_q <= {other_ts2[2] && other_ts2[3], other_ts1[2] && other_ts1[3]};
-      end
-      if (aligned_valid && aligned_index == 3'd3) begin
-        other_match_q <= {2{precoded_rate}} & other_word_2_q & {other_ts2[0] && other_ts2[1], other_ts1[0] && other_ts1[1]};
-      end
-    end
-  end
+  assign previous_bit = last_bit_q;
 
   // Search for the lane seed
 
@@ -192,11 +166,10 @@ module lane_field_tracker
 
   assign first_check = set_valid && set_training && set_wide && checked_q && search_pending_q;
   assign fields_valid = set_training && (!set_wide || checked_q && set_identifier_match);
-  assign other_match = set_second ? other_match_q[1] : other_match_q[0];
 
   // Decode with the flag's next value. The word after the set that toggles it is already in the
   // descrambler while the set is checked.
-  assign precoding_next = precoding_q ^ (first_check && !set_identifier_match && other_match);
+  assign precoding_next = precoding_q ^ (first_check && !set_identifier_match && set_other_match);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -221,7 +194,7 @@ module lane_field_tracker
       end
       precoding_q <= precoding_next;
       if (first_check) begin
-        if (set_identifier_match || other_match) begin
+        if (set_identifier_match || set_other_match) begin
           seed_found_q <= 1'b1;
         end else if (seed_found_q) begin
           seed_found_q <= 1'b0;

@@ -129,6 +129,8 @@ module lane_pipeline
   // Classify ordered sets
 
   logic [31:0]           plain_data;
+  logic                  previous_bit;
+  logic                  precoded_rate;
   logic                  set_valid;
   logic [3:0]            set_feed;
   logic                  set_training;
@@ -136,6 +138,7 @@ module lane_pipeline
   logic                  set_modified;
   logic                  set_wide;
   logic                  set_identifier_match;
+  logic                  set_other_match;
   logic [EVENT_BITS-1:0] set_events;
   logic [63:0]           set_stamp;
   logic                  polarity;
@@ -150,6 +153,8 @@ module lane_pipeline
     .aligned_valid(aligned_valid),
     .aligned_data(aligned_data),
     .plain_data(plain_data),
+    .previous_bit(previous_bit),
+    .precoded_rate(precoded_rate),
     .aligned_k(aligned_k),
     .aligned_index(aligned_index),
     .aligned_start(aligned_start),
@@ -172,6 +177,7 @@ module lane_pipeline
     .set_modified(set_modified),
     .set_wide(set_wide),
     .set_identifier_match(set_identifier_match),
+    .set_other_match(set_other_match),
     .set_events(set_events),
     .set_stamp(set_stamp),
     .polarity(polarity),
@@ -210,6 +216,8 @@ module lane_pipeline
     .locked(locked),
     .lock_gained(lock_gained),
     .plain_data(plain_data),
+    .previous_bit(previous_bit),
+    .precoded_rate(precoded_rate),
     .set_valid(set_valid),
     .set_feed(set_feed),
     .set_training(set_training),
@@ -217,6 +225,7 @@ module lane_pipeline
     .set_modified(set_modified),
     .set_wide(set_wide),
     .set_identifier_match(set_identifier_match),
+    .set_other_match(set_other_match),
     .training_fields(training_fields),
     .state_rate(state_rate),
     .state_idle(state_idle),

@@ -9,6 +9,8 @@ module os_classifier
   input  logic                  aligned_valid,
   input  logic [31:0]           aligned_data,
   input  logic [31:0]           plain_data,
+  input  logic                  previous_bit,
+  input  logic                  precoded_rate,
   input  logic [3:0]            aligned_k,
   input  logic [2:0]            aligned_index,
   input  logic                  aligned_start,
@@ -31,6 +33,7 @@ module os_classifier
   output logic                  set_modified,
   output logic                  set_wide,
   output logic                  set_identifier_match,
+  output logic                  set_other_match,
   output logic [EVENT_BITS-1:0] set_events,
   output logic [63:0]           set_stamp,
   output logic                  polarity,
@@ -124,24 +127,35 @@ module os_classifier
   // or TS2 identifier. At 8b/10b the symbols are compared as delivered, from the aligner's
   // registers, so that the descrambler is not in front of the 8b/10b decisions.
 
-  logic [3:0] wide_ts1;
-  logic [3:0] wide_ts2;
-  logic [1:0] wide_identifiers_q;
-  logic [1:0] wide_identifiers;
-  logic [3:0] byte_ts1;
-  logic [3:0] byte_ts2;
-  logic [3:0] byte_ts1_inverted;
-  logic [3:0] byte_ts2_inverted;
-  logic [3:0] identifiers_q;
-  logic [3:0] word_2_match;
-  logic [3:0] word_3_match;
-  logic [3:0] identifiers;
+  logic [31:0] other_data;
+  logic [3:0]  wide_ts1;
+  logic [3:0]  wide_ts2;
+  logic [3:0]  other_ts1;
+  logic [3:0]  other_ts2;
+  logic [1:0]  wide_identifiers_q;
+  logic [1:0]  wide_identifiers;
+  logic [1:0]  other_identifiers_q;
+  logic [1:0]  other_identifiers;
+  logic [3:0]  byte_ts1;
+  logic [3:0]  byte_ts2;
+  logic [3:0]  byte_ts1_inverted;
+  logic [3:0]  byte_ts2_inverted;
+  logic [3:0]  identifiers_q;
+  logic [3:0]  word_2_match;
+  logic [3:0]  word_3_match;
+  logic [3:0]  identifiers;
+
+  // Decode the other way at 32 GT/s. The tracker's word and this one differ by the received bits
+  // one place later, with or without precoding, in symbols 10 to 13.
+  assign other_data = plain_data ^ {aligned_data[30:0], previous_bit};
 
   for (genvar position = 0; position < 4; position++) begin : g_identifier
     logic data_symbol;
 
     assign wide_ts1[position] = plain_data[8 * position +: 8] == TS1_IDENTIFIER;
     assign wide_ts2[position] = plain_data[8 * position +: 8] == TS2_IDENTIFIER;
+    assign other_ts1[position] = other_data[8 * position +: 8] == TS1_IDENTIFIER;
+    assign other_ts2[position] = other_data[8 * position +: 8] == TS2_IDENTIFIER;
     assign data_symbol = !aligned_k[position];
     assign byte_ts1[position] = data_symbol && aligned_data[8 * position +: 8] == TS1_IDENTIFIER;
     assign byte_ts2[position] = data_symbol && aligned_data[8 * position +: 8] == TS2_IDENTIFIER;
@@ -151,6 +165,7 @@ module os_classifier
 
   // 128b/130b: symbols 10 and 11 in word 2, 12 and 13 in word 3
   assign wide_identifiers = wide_identifiers_q & {wide_ts2[0] && wide_ts2[1], wide_ts1[0] && wide_ts1[1]};
+  assign other_identifiers = other_identifiers_q & {other_ts2[0] && other_ts2[1], other_ts1[0] && other_ts1[1]};
 
   // 8b/10b: symbols 10 and 11 in word 2 (6 and 7 in word 1 for modified sets), 12 to 15 in word 3
   assign word_2_match[0] = byte_ts1[2] && byte_ts1[3];
@@ -192,6 +207,7 @@ module os_classifier
   logic                  second;
   logic                  modified;
   logic                  identifier_match;
+  logic                  other_match;
   logic [EVENT_BITS-1:0] events;
   logic                  narrow_standard;
   logic                  narrow_modified;
@@ -217,6 +233,7 @@ module os_classifier
     second = 1'b0;
     modified = 1'b0;
     identifier_match = 1'b0;
+    other_match = 1'b0;
     events = '0;
     if (set_end && current_kind != KIND_NONE) begin
       complete = 1'b1;
@@ -231,6 +248,7 @@ module os_classifier
             training = 1'b1;
             second = current_second;
             identifier_match = current_second ? wide_identifiers[1] : wide_identifiers[0];
+            other_match = precoded_rate && (current_second ? other_identifiers[1] : other_identifiers[0]);
           end else if (narrow_ts) begin
             second = narrow_second;
             modified = !narrow_standard;
@@ -276,6 +294,7 @@ module os_classifier
       kind_q <= KIND_NONE;
       second_q <= 1'b0;
       wide_identifiers_q <= '0;
+      other_identifiers_q <= '0;
       identifiers_q <= '0;
       modified_q <= '0;
       parity_q <= '0;
@@ -293,6 +312,7 @@ module os_classifier
       end
       if (aligned_valid && aligned_index == 3'd2) begin
         wide_identifiers_q <= {wide_ts2[2] && wide_ts2[3], wide_ts1[2] && wide_ts1[3]};
+        other_identifiers_q <= {other_ts2[2] && other_ts2[3], other_ts1[2] && other_ts1[3]};
         identifiers_q <= word_2_match;
         modified_q <= modified_q & {4{aligned_k == 4'd0}};
         parity_q <= parity_q ^ word_parity;
@@ -378,6 +398,7 @@ module os_classifier
       set_modified <= 1'b0;
       set_wide <= 1'b0;
       set_identifier_match <= 1'b0;
+      set_other_match <= 1'b0;
       set_events <= '0;
     end else begin
       set_valid <= complete;
@@ -387,6 +408,7 @@ module os_classifier
       set_modified <= modified;
       set_wide <= aligned_wide;
       set_identifier_match <= identifier_match;
+      set_other_match <= other_match;
       set_events <= events;
     end
   end
