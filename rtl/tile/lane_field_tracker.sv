@@ -28,7 +28,8 @@ module lane_field_tracker
   input  logic         set_wide,
   input  logic         set_identifier_match,
   input  logic         set_other_match,
-  input  logic [103:0] training_fields,
+  input  logic [79:0]  training_fields,
+  input  logic         information_equal,
   input  logic [2:0]   state_rate,
   input  logic         state_idle,
   output logic         link_change,
@@ -38,7 +39,6 @@ module lane_field_tracker
   output logic [33:0]  link_group,
   output logic [31:0]  equalization_group,
   output logic [31:0]  alternate_group,
-  output logic [23:0]  alternate_info_group,
   output logic [7:0]   match_count,
   output logic         tracker_valid,
   output logic [3:0]   tracker_kind,
@@ -214,7 +214,6 @@ module lane_field_tracker
   logic [33:0] link_new;
   logic [31:0] equalization_new;
   logic [31:0] alternate_new;
-  logic [23:0] alternate_info_new;
   logic        update;
   logic        link_known_q;
   logic        equalization_known_q;
@@ -225,7 +224,8 @@ module lane_field_tracker
   logic        alternate_info_equal;
   logic        identical;
 
-  // Standard sets carry symbols 6 to 9, modified sets symbols 8 to 11 and 12 to 14
+  // Standard sets carry symbols 6 to 9, modified sets symbols 8 to 11 here and 12 to 14 in the
+  // classifier
   assign symbol_1 = training_fields[7:0];
   assign symbol_2 = training_fields[15:8];
   assign symbol_6_ec = training_fields[33:32];
@@ -233,13 +233,12 @@ module lane_field_tracker
   assign link_new = {modified, set_second, training_fields[31:0]};
   assign equalization_new = training_fields[63:32];
   assign alternate_new = training_fields[79:48];
-  assign alternate_info_new = training_fields[103:80];
 
   assign update = set_valid && fields_valid;
   assign link_equal = link_known_q && link_new == link_group;
   assign equalization_equal = equalization_known_q && equalization_new == equalization_group;
   assign alternate_equal = alternate_known_q && alternate_new == alternate_group;
-  assign alternate_info_equal = alternate_known_q && alternate_info_new == alternate_info_group;
+  assign alternate_info_equal = alternate_known_q && information_equal;
   assign identical = link_equal && (modified ? alternate_equal && alternate_info_equal : equalization_equal);
 
   assign link_change = update && !link_equal;
@@ -303,10 +302,8 @@ module lane_field_tracker
     equalization_group <= equalization_new;
   end
 
-  // Both alternate-protocol groups come with every modified set
   always_ff @(posedge alternate_clock) begin
     alternate_group <= alternate_new;
-    alternate_info_group <= alternate_info_new;
   end
 
   // Report sets to the link tracker

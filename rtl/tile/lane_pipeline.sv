@@ -144,7 +144,9 @@ module lane_pipeline
   logic                  polarity;
   logic                  lock_state;
   logic                  pin_lock_lost;
-  logic [103:0]          training_fields;
+  logic [79:0]           training_fields;
+  logic [23:0]           alternate_info_group;
+  logic                  information_equal;
 
   os_classifier u_classifier (
     .clock(line_clk),
@@ -183,7 +185,9 @@ module lane_pipeline
     .polarity(polarity),
     .lock_state(lock_state),
     .pin_lock_lost(pin_lock_lost),
-    .training_fields(training_fields)
+    .training_fields(training_fields),
+    .alternate_info_group(alternate_info_group),
+    .information_equal(information_equal)
   );
 
   // Descramble and track fields
@@ -195,7 +199,6 @@ module lane_pipeline
   logic [33:0] link_group;
   logic [31:0] equalization_group;
   logic [31:0] alternate_group;
-  logic [23:0] alternate_info_group;
   logic [7:0]  match_count;
   logic [2:0]  state_rate;
   logic        state_idle;
@@ -227,6 +230,7 @@ module lane_pipeline
     .set_identifier_match(set_identifier_match),
     .set_other_match(set_other_match),
     .training_fields(training_fields),
+    .information_equal(information_equal),
     .state_rate(state_rate),
     .state_idle(state_idle),
     .link_change(link_change),
@@ -236,7 +240,6 @@ module lane_pipeline
     .link_group(link_group),
     .equalization_group(equalization_group),
     .alternate_group(alternate_group),
-    .alternate_info_group(alternate_info_group),
     .match_count(match_count),
     .tracker_valid(tracker_valid),
     .tracker_kind(tracker_kind),

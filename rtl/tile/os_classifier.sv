@@ -39,7 +39,9 @@ module os_classifier
   output logic                  polarity,
   output logic                  lock_state,
   output logic                  pin_lock_lost,
-  output logic [103:0]          training_fields
+  output logic [79:0]           training_fields,
+  output logic [23:0]           alternate_info_group,
+  output logic                  information_equal
 );
 
   localparam logic [2:0] KIND_NONE = 3'd0;
@@ -426,16 +428,14 @@ module os_classifier
     set_stamp <= start_stamp;
   end
 
-  // Capture symbols 1, 2 and 4 to 14
+  // Capture symbols 1, 2 and 4 to 11
 
   logic        fields_0_clock;
   logic        fields_1_clock;
   logic        fields_2_clock;
-  logic        fields_3_clock;
   logic [15:0] symbols_1_2;
   logic [31:0] symbols_4_7;
   logic [31:0] symbols_8_11;
-  logic [23:0] symbols_12_14;
 
   clock_gate u_fields_0_gate (
     .clock(clock),
@@ -458,13 +458,6 @@ module os_classifier
     .gated_clock(fields_2_clock)
   );
 
-  clock_gate u_fields_3_gate (
-    .clock(clock),
-    .enable(aligned_valid && aligned_index == 3'd3),
-    .test_enable(test_mode),
-    .gated_clock(fields_3_clock)
-  );
-
   always_ff @(posedge fields_0_clock) begin
     symbols_1_2 <= plain_data[23:8];
   end
@@ -477,10 +470,30 @@ module os_classifier
     symbols_8_11 <= plain_data;
   end
 
-  always_ff @(posedge fields_3_clock) begin
-    symbols_12_14 <= plain_data[23:0];
+  assign training_fields = {symbols_8_11, symbols_4_7, symbols_1_2};
+
+  // Keep symbols 12 to 14 of the last modified set. Such a set always has valid fields, so its
+  // word 3 is compared and taken as it passes, a cycle ahead of the tracker's other groups. A set
+  // that ends in a reset cycle is skipped, as the tracker skips it.
+
+  logic        information_clock;
+  logic [23:0] information_new;
+
+  assign information_new = plain_data[23:0];
+
+  clock_gate u_information_gate (
+    .clock(clock),
+    .enable(modified && !reset),
+    .test_enable(test_mode),
+    .gated_clock(information_clock)
+  );
+
+  always_ff @(posedge information_clock) begin
+    alternate_info_group <= information_new;
   end
 
-  assign training_fields = {symbols_12_14, symbols_8_11, symbols_4_7, symbols_1_2};
+  always_ff @(posedge clock) begin
+    information_equal <= information_new == alternate_info_group;
+  end
 
 endmodule
