@@ -68,43 +68,40 @@ module lane_field_tracker
   logic        precoding_next;
   logic        decode;
 
-  // Find the taps of each key and next-state bit
-  function automatic logic [22:0] key_taps(int position);
-    logic [22:0] taps;
+  // Hold the LFSR as its next 23 key bits. Each later key bit is the sum of the earlier ones at
+  // the taps, so the key needs few gates and the seeds are converted once.
+  function automatic logic [22:0] first_key_bits(logic [22:0] seed);
+    logic [22:0] bits;
     logic [22:0] state;
-    for (int source = 0; source < 23; source++) begin
-      state = 23'(1) << source;
-      for (int step = 0; step < position; step++) begin
-        state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
-      end
-      taps[source] = state[22];
+    state = seed;
+    for (int position = 0; position < 23; position++) begin
+      bits[position] = state[22];
+      state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
     end
-    return taps;
+    return bits;
   endfunction
 
-  function automatic logic [22:0] next_taps(int position);
-    logic [22:0] taps;
-    logic [22:0] state;
-    for (int source = 0; source < 23; source++) begin
-      state = 23'(1) << source;
-      for (int step = 0; step < 32; step++) begin
-        state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
-      end
-      taps[source] = state[position];
+  function automatic logic [8*23-1:0] lane_starts();
+    logic [8*23-1:0] starts;
+    for (int lane = 0; lane < 8; lane++) begin
+      starts[lane * 23 +: 23] = first_key_bits(LANE_SEEDS[lane * 23 +: 23]);
     end
-    return taps;
+    return starts;
   endfunction
+
+  localparam logic [8*23-1:0] LANE_STARTS = lane_starts();
 
   // Step the LFSR 32 bits at once
-  for (genvar position = 0; position < 32; position++) begin : g_key
-    localparam logic [22:0] TAPS = key_taps(position);
-    assign scramble_key[position] = ^(lfsr_q & TAPS);
+  logic [54:0] key_stream;
+
+  assign key_stream[22:0] = lfsr_q;
+
+  for (genvar position = 23; position < 55; position++) begin : g_stream
+    assign key_stream[position] = ^(key_stream[position - 23 +: 23] & LFSR_TAPS);
   end
 
-  for (genvar position = 0; position < 23; position++) begin : g_next
-    localparam logic [22:0] TAPS = next_taps(position);
-    assign lfsr_walk[position] = ^(lfsr_q & TAPS);
-  end
+  assign scramble_key = key_stream[31:0];
+  assign lfsr_walk = key_stream[54:32];
 
   // Mask symbols 0, 14 and 15
   always_comb begin
@@ -138,7 +135,7 @@ module lane_field_tracker
   // Reload after EIEOS, hold over SKP
   assign eieos_done = aligned_valid && aligned_wide && aligned_eieos && aligned_end;
   assign lfsr_enable = aligned_valid && aligned_wide && !aligned_marker && (eieos_done || !aligned_skp);
-  assign lfsr_next = eieos_done ? LANE_SEEDS[seed_index_q*23 +: 23] : lfsr_walk;
+  assign lfsr_next = eieos_done ? LANE_STARTS[seed_index_q*23 +: 23] : lfsr_walk;
 
   clock_gate u_lfsr_gate (
     .clock(clock),
