@@ -134,10 +134,10 @@ module os_classifier
   logic [3:0]  wide_ts2;
   logic [3:0]  other_ts1;
   logic [3:0]  other_ts2;
-  logic [1:0]  wide_identifiers_q;
-  logic [1:0]  wide_identifiers;
-  logic [1:0]  other_identifiers_q;
-  logic [1:0]  other_identifiers;
+  logic        wide_identifier_q;
+  logic        wide_identifier;
+  logic        other_identifier_q;
+  logic        other_identifier;
   logic [3:0]  byte_ts1;
   logic [3:0]  byte_ts2;
   logic [3:0]  byte_ts1_inverted;
@@ -166,8 +166,8 @@ module os_classifier
   end
 
   // 128b/130b: symbols 10 and 11 in word 2, 12 and 13 in word 3
-  assign wide_identifiers = wide_identifiers_q & {wide_ts2[0] && wide_ts2[1], wide_ts1[0] && wide_ts1[1]};
-  assign other_identifiers = other_identifiers_q & {other_ts2[0] && other_ts2[1], other_ts1[0] && other_ts1[1]};
+  assign wide_identifier = wide_identifier_q && (current_second ? wide_ts2[0] && wide_ts2[1] : wide_ts1[0] && wide_ts1[1]);
+  assign other_identifier = other_identifier_q && (current_second ? other_ts2[0] && other_ts2[1] : other_ts1[0] && other_ts1[1]);
 
   // 8b/10b: symbols 10 and 11 in word 2 (6 and 7 in word 1 for modified sets), 12 to 15 in word 3
   assign word_2_match[0] = byte_ts1[2] && byte_ts1[3];
@@ -249,8 +249,8 @@ module os_classifier
             feed = current_second ? FEED_TS2 : FEED_TS1;
             training = 1'b1;
             second = current_second;
-            identifier_match = current_second ? wide_identifiers[1] : wide_identifiers[0];
-            other_match = precoded_rate && (current_second ? other_identifiers[1] : other_identifiers[0]);
+            identifier_match = wide_identifier;
+            other_match = precoded_rate && other_identifier;
           end else if (narrow_ts) begin
             second = narrow_second;
             modified = !narrow_standard;
@@ -295,8 +295,8 @@ module os_classifier
       active_q <= 1'b0;
       kind_q <= KIND_NONE;
       second_q <= 1'b0;
-      wide_identifiers_q <= '0;
-      other_identifiers_q <= '0;
+      wide_identifier_q <= 1'b0;
+      other_identifier_q <= 1'b0;
       identifiers_q <= '0;
       modified_q <= '0;
       parity_q <= '0;
@@ -313,8 +313,8 @@ module os_classifier
         parity_q <= word_parity;
       end
       if (aligned_valid && aligned_index == 3'd2) begin
-        wide_identifiers_q <= {wide_ts2[2] && wide_ts2[3], wide_ts1[2] && wide_ts1[3]};
-        other_identifiers_q <= {other_ts2[2] && other_ts2[3], other_ts1[2] && other_ts1[3]};
+        wide_identifier_q <= current_second ? wide_ts2[2] && wide_ts2[3] : wide_ts1[2] && wide_ts1[3];
+        other_identifier_q <= current_second ? other_ts2[2] && other_ts2[3] : other_ts1[2] && other_ts1[3];
         identifiers_q <= word_2_match;
         modified_q <= modified_q & {4{aligned_k == 4'd0}};
         parity_q <= parity_q ^ word_parity;
