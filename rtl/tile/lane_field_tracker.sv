@@ -68,8 +68,8 @@ module lane_field_tracker
   logic        precoding_next;
   logic        decode;
 
-  // Hold the LFSR as its next 23 key bits. Each later key bit is the sum of the earlier ones at
-  // the taps, so the key needs few gates and the seeds are converted once.
+  // Hold the LFSR as its next 23 key bits. Each later key bit is the sum of earlier ones at the
+  // taps, which takes fewer gates than the Galois state, and the seeds are converted once.
   function automatic logic [22:0] first_key_bits(logic [22:0] seed);
     logic [22:0] bits;
     logic [22:0] state;
@@ -91,13 +91,31 @@ module lane_field_tracker
 
   localparam logic [8*23-1:0] LANE_STARTS = lane_starts();
 
+  // Sum each later key bit from the state directly. Written as a chain of earlier key bits, the
+  // next state mapped to a path of about 30 gates.
+  function automatic logic [22:0] stream_taps(int position);
+    logic [22:0] taps [55];
+    for (int bit_index = 0; bit_index < 55; bit_index++) begin
+      if (bit_index < 23) begin
+        taps[bit_index] = 23'(1) << bit_index;
+      end else begin
+        taps[bit_index] = '0;
+        for (int tap = 0; tap < 23; tap++) begin
+          if (LFSR_TAPS[tap]) begin
+            taps[bit_index] = taps[bit_index] ^ taps[bit_index - 23 + tap];
+          end
+        end
+      end
+    end
+    return taps[position];
+  endfunction
+
   // Step the LFSR 32 bits at once
   logic [54:0] key_stream;
 
-  assign key_stream[22:0] = lfsr_q;
-
-  for (genvar position = 23; position < 55; position++) begin : g_stream
-    assign key_stream[position] = ^(key_stream[position - 23 +: 23] & LFSR_TAPS);
+  for (genvar position = 0; position < 55; position++) begin : g_stream
+    localparam logic [22:0] TAPS = stream_taps(position);
+    assign key_stream[position] = ^(lfsr_q & TAPS);
   end
 
   assign scramble_key = key_stream[31:0];
