@@ -147,8 +147,8 @@ module os_classifier
   logic [3:0]  word_3_match;
   logic [3:0]  identifiers;
 
-  // Decode the other way at 32 GT/s. The tracker's word and this one differ by the received bits
-  // one place later, with or without precoding, in symbols 10 to 13.
+  // Decode the other way at 32 GT/s. In symbols 10 to 13 it differs from the tracker's word by
+  // the bit received before each bit, whichever way the tracker decodes.
   assign other_data = plain_data ^ {aligned_data[30:0], previous_bit};
 
   for (genvar position = 0; position < 4; position++) begin : g_identifier
