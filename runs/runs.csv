@@ -83,3 +83,5 @@ release-1.2-closing,both,signoff,51.7,,4.9,,0,5355.6,closing run: make signoff S
 release-1.2-release-tile,ltssm_tile,signoff,30.1,,8.7,,0,5352.3,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_tile (28 passed; record 23 of 23)
 release-1.2-release-top,ltssm_top,signoff,51.7,,4.9,,0,5355.6,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25) in about 2 h 19 min
 ci-clean-clone-999ccb4,both,ci,,,,,,,clean clone of 999ccb4 with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 839 s
+tile-area-1.3,ltssm_tile,synth,,,,,,4358.2,RTL 673de07: other-way check and information group in the classifier and LFSR held as key bits; lane 0 tracker 1772 -> 1269 cells and classifier 937 -> 1048; tile 35039 -> 33555 cells
+tile-area-1.3,ltssm_tile,place,114.3,0.0,19.1,,,4852.7,RTL 673de07 in the frozen outline: 33239 cells; 64.0% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
