@@ -395,7 +395,7 @@ A precoding transmitter sends every scrambled bit s[n] as p[n] = s[n] ^ p[n-1]. 
 bits update p, and p is 1 at the start of every block, so bit 0 of symbol 1 of a TS set is sent as
 s ^ 1. Bits that are not scrambled (symbol 0 of a TS set, symbols 14 and 15 when they are
 DC-balance symbols, every other ordered set and the sync header) are sent as they are. The lane
-decodes no bit of symbols 14 and 15, since it reads no field from them. The lane decodes a scrambled bit as r[n] ^ r[n-1], where r
+reads no field from symbols 14 and 15, so it does not matter how it decodes them. The lane decodes a scrambled bit as r[n] ^ r[n-1], where r
 is the received stream after polarity correction and r[n-1] is 1 for bit 0 of symbol 1, and then
 descrambles it. The lane's precoding flag, cleared only by a line reset, selects the decoded or
 the plain stream at 32 GT/s. At 8 and 16 GT/s no bit is decoded and the flag is kept as it is. The

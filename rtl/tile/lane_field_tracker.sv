@@ -56,7 +56,6 @@ module lane_field_tracker
   logic [22:0] lfsr_walk;
   logic [22:0] lfsr_next;
   logic [31:0] scramble_key;
-  logic [31:0] key_mask;
   logic        lfsr_clock;
   logic        lfsr_enable;
   logic        eieos_done;
@@ -121,34 +120,16 @@ module lane_field_tracker
   assign scramble_key = key_stream[31:0];
   assign lfsr_walk = key_stream[54:32];
 
-  // Mask symbols 0, 14 and 15
-  always_comb begin
-    case (aligned_index)
-      3'd0: key_mask = 32'hFFFF_FF00;
-      3'd1: key_mask = 32'hFFFF_FFFF;
-      3'd2: key_mask = 32'hFFFF_FFFF;
-      3'd3: key_mask = 32'h0000_FFFF;
-      default: key_mask = 32'h0000_0000;
-    endcase
-  end
-
-  // Undo precoding from bit 8 of word 0, whose earlier bit counts as 1
+  // Undo precoding from bit 8 of word 0, whose earlier bit counts as 1. Every other bit of the
+  // block is keyed and decoded, also symbol 0 and symbols 14 and 15, which nothing reads at
+  // 128b/130b.
   assign previous_bits = {aligned_data[30:0], last_bit_q};
-
-  always_comb begin
-    case (aligned_index)
-      3'd0: decode_bits = {previous_bits[31:9], 1'b1, 8'h00};
-      3'd1: decode_bits = previous_bits;
-      3'd2: decode_bits = previous_bits;
-      3'd3: decode_bits = {16'h0000, previous_bits[15:0]};
-      default: decode_bits = 32'h0000_0000;
-    endcase
-  end
+  assign decode_bits = {previous_bits[31:9], previous_bits[8] || aligned_index == 3'd0, previous_bits[7:0]};
 
   assign precoded_rate = aligned_rate >= RATE_32G;
   assign decode = precoded_rate && precoding_next;
 
-  assign plain_data = aligned_wide ? aligned_data ^ (scramble_key & key_mask) ^ (decode_bits & {32{decode}}) : aligned_data;
+  assign plain_data = aligned_wide ? aligned_data ^ scramble_key ^ (decode_bits & {32{decode}}) : aligned_data;
 
   // Reload after EIEOS, hold over SKP
   assign eieos_done = aligned_valid && aligned_wide && aligned_eieos && aligned_end;
