@@ -85,3 +85,5 @@ release-1.2-release-top,ltssm_top,signoff,51.7,,4.9,,0,5355.6,on the closing run
 ci-clean-clone-999ccb4,both,ci,,,,,,,clean clone of 999ccb4 with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 839 s
 tile-area-1.3,ltssm_tile,synth,,,,,,4358.2,RTL 673de07: other-way check and information group in the classifier and LFSR held as key bits; lane 0 tracker 1772 -> 1269 cells and classifier 937 -> 1048; tile 35039 -> 33555 cells
 tile-area-1.3,ltssm_tile,place,114.3,0.0,19.1,,,4852.7,RTL 673de07 in the frozen outline: 33239 cells; 64.0% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
+tile-area-1.3,ltssm_tile,synth,,,,,,4323.1,RTL 5584fbe: key and decode without masks by word index; lane 0 tracker 1210 cells and classifier 1048; tile 32991 cells
+tile-area-1.3,ltssm_tile,place,138.2,0.0,19.1,,,4815.1,RTL 5584fbe in the frozen outline: 32659 cells; 63.5% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks

@@ -3,8 +3,9 @@ Tile area in the classifier and field tracker
 
 Release 1.2 left the tile at 66.3% utilization after placement in the outline frozen at 58%, and
 the floorplan check accepts 58% +-3. Per lane the field tracker and the classifier took 340 um2 of
-the 4,528 um2 that the tile synthesized to. Four changes take 44 um2 a lane out of the two units
-with the tile's function kept exactly.
+the 4,528 um2 that the tile synthesized to. Five changes take 46 um2 a lane out of the two units
+(lane 0), and 205 um2 out of the synthesized tile, with the tile's function kept exactly. The
+tile now stands at 63.5% after placement.
 
 Changes
 -------
@@ -32,6 +33,12 @@ at +20.4 ps, so each bit is now summed from the state directly.
 Word 2 already tells a TS1 from a TS2, so the classifier keeps one bit of symbols 10 and 11 for
 each way instead of one for each identifier.
 
+The tracker masked the key and the decode by word index, so that symbol 0, symbols 14 and 15 and
+words 4 and 5 of SKP sets came out as received. Nothing reads them at 128b/130b: the classifier
+compares symbols 10 to 13, captures symbols 1, 2 and 4 to 11, and takes word 3 only from modified
+sets, which are 8b/10b. The tracker now keys and decodes every bit, and only bit 8 of word 0 keeps
+its decode against 1.
+
 Results
 -------
 
@@ -40,9 +47,9 @@ Lane 0 from ``build/ltssm_tile/synth_stat.txt`` after ``make synth-tile``:
 .. code-block:: text
 
    release 1.2   lane_field_tracker  1772  218.233 cells   os_classifier   937  121.801 cells
-   673de07       lane_field_tracker  1269  161.007 cells   os_classifier  1048  135.346 cells
+   5584fbe       lane_field_tracker  1210  158.499 cells   os_classifier  1048  135.346 cells
    Chip area for top module '\ltssm_tile': 4528.052280   (release 1.2)
-   Chip area for top module '\ltssm_tile': 4358.224440   (673de07)
+   Chip area for top module '\ltssm_tile': 4323.115800   (5584fbe)
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +82,13 @@ Lane 0 from ``build/ltssm_tile/synth_stat.txt`` after ``make synth-tile``:
      - 1,269, 161.0, 172
      - 1,048, 135.3, 217
      - 33,555, 4,358.2
+   * - no masks by word index (``5584fbe``)
+     - 1,210, 158.5, 172
+     - 1,048, 135.3, 217
+     - 32,991, 4,323.1
+
+Lanes 1 to 3 come out alike and differ from lane 0 in the tracker, which takes 149.1 um2 there at
+``5584fbe`` (160.1 um2 at ``673de07``).
 
 A first form of the information change kept the group in the tracker and loaded it from the
 tracker's own decoded word. The tracker grew to 202.6 um2, because synthesis again restructured
@@ -83,16 +97,16 @@ the key logic for the new use of the word, so the group moved to the classifier.
 Placement
 ---------
 
-``make place-tile`` of ``673de07`` in the frozen outline, against release 1.2's placement in
+``make place-tile`` of ``5584fbe`` in the frozen outline, against release 1.2's placement in
 continuous integration, both with ideal clocks:
 
 .. code-block:: text
 
-   cells 33239
-   cell_area_um2 4852.7
+   cells 32659
+   cell_area_um2 4815.1
    core_area_um2 7634.5
-   utilization_pct 64.0
-   setup_slack_ps 114.3
+   utilization_pct 63.5
+   setup_slack_ps 138.2
    hold_slack_ps 19.1
 
 .. list-table::
@@ -101,34 +115,68 @@ continuous integration, both with ideal clocks:
    * - Figure
      - Release 1.2
      - ``673de07``
+     - ``5584fbe``
    * - utilization after placement
      - 66.3%
      - 64.0%
+     - 63.5%
    * - cell area after placement
      - 5,031.8 um2
      - 4,852.7 um2
-   * - setup slack, tile (worst path in the aligner)
+     - 4,815.1 um2
+   * - setup slack, tile (worst path in the merge queue)
      - +100.3 ps
-     - +114.3 ps
+     - +114.3 ps (aligner)
+     - +138.2 ps
    * - setup slack into lane 0's classifier registers and clock gates
      - +151.9 ps
      - +224.1 ps
+     - +180.9 ps
    * - setup slack into lane 0's tracker registers and clock gates
      - +341.5 ps
      - +326.7 ps
+     - +434.7 ps
    * - hold slack, tile
      - +19.0 ps
      - +19.1 ps
+     - +19.1 ps
 
-The tile still misses the floorplan check's 61% by 3.0 points, about 230 um2 of cells.
+``make check-floorplan-tile`` passes every item but the utilization (63.5% against 58% +-3). The
+tile misses 61% by 2.5 points, about 190 um2 of cells.
+
+Not tried
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idea
+     - Why not
+   * - Store flip-flops that drive a unit's output inverted
+     - The only flip-flop that synthesis may use has an inverted output, so each register that
+       drives a port directly gets an inverter that the unit boundary keeps. The tile has 2,484 of
+       them (about 109 um2), 1,256 in the classifiers and trackers. This is a change of the
+       synthesis flow for every unit, not of these two.
+   * - Drive ``tracker_rate`` from the record builder's ``build_event_rate``, which holds the same
+       value in every cycle
+     - 3 flip-flops a lane, and it ties a tile output to a payload register of another unit.
+   * - Derive ``set_training`` and ``set_second`` from ``set_feed``
+     - 2 flip-flops a lane against the decoding gates, about 0.3 um2.
+   * - Encode the one-hot identifier registers of 8b/10b
+     - 1 flip-flop each against the encoding and decoding gates.
+   * - Parity of symbols 4 to 11 from the captured symbols
+     - About 56 XOR gates to save 8 flip-flops.
+   * - Compare the groups word by word, or hold two banks of each group
+     - The same XOR count with more flip-flops, or 240 flip-flops against 226.
 
 Checks
 ------
 
 ``signoff run signoff/ltssm_top.toml --only lock,design,bench`` passed (bench 16 of 16) at
-``d82adb5``, ``0414c2c``, ``053d42d`` and ``673de07``. The tile's outputs were compared cycle by cycle with release 1.2's tile, built from its RTL
-beside this one in the same bench, in all twelve bench runs at ``d82adb5``, ``053d42d`` and
-``673de07``: every run passed with no mismatching cycle on any of the eleven output ports.
+``d82adb5``, ``0414c2c``, ``053d42d``, ``673de07`` and ``5584fbe``, and ``make fourstate``
+passed at ``3665f1f``. The tile's outputs were compared cycle by cycle with release 1.2's tile, built from its RTL
+beside this one in the same bench, in all twelve bench runs at ``d82adb5``, ``053d42d``,
+``673de07`` and ``5584fbe``: every run passed with no mismatching cycle on any of the eleven output ports.
 ``make check-changed-logic`` passed with 19 of 19 mutants killed and the three new runs failing on
 release 1.1's RTL. The mutant of the information symbols now picks symbols 13 to 15 of word 3 in
 the classifier, and the patch back to release 1.1's RTL was regenerated by
