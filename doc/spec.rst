@@ -398,7 +398,7 @@ A precoding transmitter sends every scrambled bit s[n] as p[n] = s[n] ^ p[n-1]. 
 bits update p, and p is 1 at the start of every block, so bit 0 of symbol 1 of a TS set is sent as
 s ^ 1. Bits that are not scrambled (symbol 0 of a TS set, symbols 14 and 15 when they are
 DC-balance symbols, every other ordered set and the sync header) are sent as they are. The lane
-decodes no bit of symbols 14 and 15, since it reads no field from them. The lane decodes a scrambled bit as r[n] ^ r[n-1], where r
+reads no field from symbols 14 and 15, so it does not matter how it decodes them. The lane decodes a scrambled bit as r[n] ^ r[n-1], where r
 is the received stream after polarity correction and r[n-1] is 1 for bit 0 of symbol 1, and then
 descrambles it. The lane's precoding flag, cleared only by a line reset, selects the decoded or
 the plain stream at 32 GT/s. At 8 and 16 GT/s no bit is decoded and the flag is kept as it is. The
@@ -716,4 +716,7 @@ mapped for the least delay (2,490 more in the tile), and the flow now maps for 6
 which gives the tile 33,053 cells and 4,130 um2 with precoding. Release 1.2's modified sets and
 fifth merge slot per lane take it to 35,039 cells (809 more flip-flops in a generic synthesis),
 and the tile then stands at 70.4% utilization after its clock tree in the outline frozen at 58%
-(63.9% routed in release 1.1). The runs record the count of each unit.
+(63.9% routed in release 1.1). Release 1.3 checks the other way of precoding in the classifier,
+keeps the alternate-protocol information group there, and holds the descrambler's LFSR as its next
+23 key bits without masks by word index, which takes 2,048 cells and 205 um2 out of the
+synthesized tile with the same function. The runs record the count of each unit.

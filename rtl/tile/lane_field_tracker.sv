@@ -18,6 +18,8 @@ module lane_field_tracker
   input  logic         locked,
   input  logic         lock_gained,
   output logic [31:0]  plain_data,
+  output logic         previous_bit,
+  output logic         precoded_rate,
   input  logic         set_valid,
   input  logic [3:0]   set_feed,
   input  logic         set_training,
@@ -25,7 +27,9 @@ module lane_field_tracker
   input  logic         set_modified,
   input  logic         set_wide,
   input  logic         set_identifier_match,
-  input  logic [103:0] training_fields,
+  input  logic         set_other_match,
+  input  logic [79:0]  training_fields,
+  input  logic         information_equal,
   input  logic [2:0]   state_rate,
   input  logic         state_idle,
   output logic         link_change,
@@ -35,7 +39,6 @@ module lane_field_tracker
   output logic [33:0]  link_group,
   output logic [31:0]  equalization_group,
   output logic [31:0]  alternate_group,
-  output logic [23:0]  alternate_info_group,
   output logic [7:0]   match_count,
   output logic         tracker_valid,
   output logic [3:0]   tracker_kind,
@@ -53,7 +56,6 @@ module lane_field_tracker
   logic [22:0] lfsr_walk;
   logic [22:0] lfsr_next;
   logic [31:0] scramble_key;
-  logic [31:0] key_mask;
   logic        lfsr_clock;
   logic        lfsr_enable;
   logic        eieos_done;
@@ -61,82 +63,78 @@ module lane_field_tracker
   logic        last_bit_q;
   logic [31:0] previous_bits;
   logic [31:0] decode_bits;
-  logic        precoded_rate;
   logic        precoding_q;
   logic        precoding_next;
   logic        decode;
 
-  // Find the taps of each key and next-state bit
-  function automatic logic [22:0] key_taps(int position);
-    logic [22:0] taps;
+  // Hold the LFSR as its next 23 key bits. Each later key bit is the sum of earlier ones at the
+  // taps, which takes fewer gates than the Galois state, and the seeds are converted once.
+  function automatic logic [22:0] first_key_bits(logic [22:0] seed);
+    logic [22:0] bits;
     logic [22:0] state;
-    for (int source = 0; source < 23; source++) begin
-      state = 23'(1) << source;
-      for (int step = 0; step < position; step++) begin
-        state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
-      end
-      taps[source] = state[22];
+    state = seed;
+    for (int position = 0; position < 23; position++) begin
+      bits[position] = state[22];
+      state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
     end
-    return taps;
+    return bits;
   endfunction
 
-  function automatic logic [22:0] next_taps(int position);
-    logic [22:0] taps;
-    logic [22:0] state;
-    for (int source = 0; source < 23; source++) begin
-      state = 23'(1) << source;
-      for (int step = 0; step < 32; step++) begin
-        state = {state[21:0], 1'b0} ^ (state[22] ? LFSR_TAPS : 23'h0);
-      end
-      taps[source] = state[position];
+  function automatic logic [8*23-1:0] lane_starts();
+    logic [8*23-1:0] starts;
+    for (int lane = 0; lane < 8; lane++) begin
+      starts[lane * 23 +: 23] = first_key_bits(LANE_SEEDS[lane * 23 +: 23]);
     end
-    return taps;
+    return starts;
+  endfunction
+
+  localparam logic [8*23-1:0] LANE_STARTS = lane_starts();
+
+  // Sum each later key bit from the state directly. Written as a chain of earlier key bits, the
+  // next state mapped to a path of about 30 gates.
+  function automatic logic [22:0] stream_taps(int position);
+    logic [22:0] taps [55];
+    for (int bit_index = 0; bit_index < 55; bit_index++) begin
+      if (bit_index < 23) begin
+        taps[bit_index] = 23'(1) << bit_index;
+      end else begin
+        taps[bit_index] = '0;
+        for (int tap = 0; tap < 23; tap++) begin
+          if (LFSR_TAPS[tap]) begin
+            taps[bit_index] = taps[bit_index] ^ taps[bit_index - 23 + tap];
+          end
+        end
+      end
+    end
+    return taps[position];
   endfunction
 
   // Step the LFSR 32 bits at once
-  for (genvar position = 0; position < 32; position++) begin : g_key
-    localparam logic [22:0] TAPS = key_taps(position);
-    assign scramble_key[position] = ^(lfsr_q & TAPS);
+  logic [54:0] key_stream;
+
+  for (genvar position = 0; position < 55; position++) begin : g_stream
+    localparam logic [22:0] TAPS = stream_taps(position);
+    assign key_stream[position] = ^(lfsr_q & TAPS);
   end
 
-  for (genvar position = 0; position < 23; position++) begin : g_next
-    localparam logic [22:0] TAPS = next_taps(position);
-    assign lfsr_walk[position] = ^(lfsr_q & TAPS);
-  end
+  assign scramble_key = key_stream[31:0];
+  assign lfsr_walk = key_stream[54:32];
 
-  // Mask symbols 0, 14 and 15
-  always_comb begin
-    case (aligned_index)
-      3'd0: key_mask = 32'hFFFF_FF00;
-      3'd1: key_mask = 32'hFFFF_FFFF;
-      3'd2: key_mask = 32'hFFFF_FFFF;
-      3'd3: key_mask = 32'h0000_FFFF;
-      default: key_mask = 32'h0000_0000;
-    endcase
-  end
-
-  // Undo precoding from bit 8 of word 0, whose earlier bit counts as 1
+  // Undo precoding from bit 8 of word 0, whose earlier bit counts as 1. Every other bit of the
+  // block is keyed and decoded, also symbol 0 and symbols 14 and 15, which nothing reads at
+  // 128b/130b.
   assign previous_bits = {aligned_data[30:0], last_bit_q};
-
-  always_comb begin
-    case (aligned_index)
-      3'd0: decode_bits = {previous_bits[31:9], 1'b1, 8'h00};
-      3'd1: decode_bits = previous_bits;
-      3'd2: decode_bits = previous_bits;
-      3'd3: decode_bits = {16'h0000, previous_bits[15:0]};
-      default: decode_bits = 32'h0000_0000;
-    endcase
-  end
+  assign decode_bits = {previous_bits[31:9], previous_bits[8] || aligned_index == 3'd0, previous_bits[7:0]};
 
   assign precoded_rate = aligned_rate >= RATE_32G;
   assign decode = precoded_rate && precoding_next;
 
-  assign plain_data = aligned_wide ? aligned_data ^ (scramble_key & key_mask) ^ (decode_bits & {32{decode}}) : aligned_data;
+  assign plain_data = aligned_wide ? aligned_data ^ scramble_key ^ (decode_bits & {32{decode}}) : aligned_data;
 
   // Reload after EIEOS, hold over SKP
   assign eieos_done = aligned_valid && aligned_wide && aligned_eieos && aligned_end;
   assign lfsr_enable = aligned_valid && aligned_wide && !aligned_marker && (eieos_done || !aligned_skp);
-  assign lfsr_next = eieos_done ? LANE_SEEDS[seed_index_q*23 +: 23] : lfsr_walk;
+  assign lfsr_next = eieos_done ? LANE_STARTS[seed_index_q*23 +: 23] : lfsr_walk;
 
   clock_gate u_lfsr_gate (
     .clock(clock),
@@ -151,35 +149,7 @@ module lane_field_tracker
     last_bit_q <= aligned_data[31];
   end
 
-  // Check symbols 10 to 13 decoded the other way
-
-  logic [31:0] other_data;
-  logic [3:0]  other_ts1;
-  logic [3:0]  other_ts2;
-  logic [1:0]  other_word_2_q;
-  logic [1:0]  other_match_q;
-  logic        other_match;
-
-  assign other_data = aligned_data ^ scramble_key ^ (decode_bits & {32{!precoding_next}});
-
-  for (genvar position = 0; position < 4; position++) begin : g_other
-    assign other_ts1[position] = other_data[8 * position +: 8] == TS1_IDENTIFIER;
-    assign other_ts2[position] = other_data[8 * position +: 8] == TS2_IDENTIFIER;
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      other_word_2_q <= '0;
-      other_match_q <= '0;
-    end else begin
-      if (aligned_valid && aligned_index == 3'd2) begin
-        other_word_2_q <= {other_ts2[2] && other_ts2[3], other_ts1[2] && other_ts1[3]};
-      end
-      if (aligned_valid && aligned_index == 3'd3) begin
-        other_match_q <= {2{precoded_rate}} & other_word_2_q & {other_ts2[0] && other_ts2[1], other_ts1[0] && other_ts1[1]};
-      end
-    end
-  end
+  assign previous_bit = last_bit_q;
 
   // Search for the lane seed
 
@@ -192,11 +162,10 @@ module lane_field_tracker
 
   assign first_check = set_valid && set_training && set_wide && checked_q && search_pending_q;
   assign fields_valid = set_training && (!set_wide || checked_q && set_identifier_match);
-  assign other_match = set_second ? other_match_q[1] : other_match_q[0];
 
   // Decode with the flag's next value. The word after the set that toggles it is already in the
   // descrambler while the set is checked.
-  assign precoding_next = precoding_q ^ (first_check && !set_identifier_match && other_match);
+  assign precoding_next = precoding_q ^ (first_check && !set_identifier_match && set_other_match);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -221,7 +190,7 @@ module lane_field_tracker
       end
       precoding_q <= precoding_next;
       if (first_check) begin
-        if (set_identifier_match || other_match) begin
+        if (set_identifier_match || set_other_match) begin
           seed_found_q <= 1'b1;
         end else if (seed_found_q) begin
           seed_found_q <= 1'b0;
@@ -241,7 +210,6 @@ module lane_field_tracker
   logic [33:0] link_new;
   logic [31:0] equalization_new;
   logic [31:0] alternate_new;
-  logic [23:0] alternate_info_new;
   logic        update;
   logic        link_known_q;
   logic        equalization_known_q;
@@ -252,7 +220,8 @@ module lane_field_tracker
   logic        alternate_info_equal;
   logic        identical;
 
-  // Standard sets carry symbols 6 to 9, modified sets symbols 8 to 11 and 12 to 14
+  // Standard sets carry symbols 6 to 9, modified sets symbols 8 to 11 here and 12 to 14 in the
+  // classifier
   assign symbol_1 = training_fields[7:0];
   assign symbol_2 = training_fields[15:8];
   assign symbol_6_ec = training_fields[33:32];
@@ -260,13 +229,12 @@ module lane_field_tracker
   assign link_new = {modified, set_second, training_fields[31:0]};
   assign equalization_new = training_fields[63:32];
   assign alternate_new = training_fields[79:48];
-  assign alternate_info_new = training_fields[103:80];
 
   assign update = set_valid && fields_valid;
   assign link_equal = link_known_q && link_new == link_group;
   assign equalization_equal = equalization_known_q && equalization_new == equalization_group;
   assign alternate_equal = alternate_known_q && alternate_new == alternate_group;
-  assign alternate_info_equal = alternate_known_q && alternate_info_new == alternate_info_group;
+  assign alternate_info_equal = alternate_known_q && information_equal;
   assign identical = link_equal && (modified ? alternate_equal && alternate_info_equal : equalization_equal);
 
   assign link_change = update && !link_equal;
@@ -330,10 +298,8 @@ module lane_field_tracker
     equalization_group <= equalization_new;
   end
 
-  // Both alternate-protocol groups come with every modified set
   always_ff @(posedge alternate_clock) begin
     alternate_group <= alternate_new;
-    alternate_info_group <= alternate_info_new;
   end
 
   // Report sets to the link tracker

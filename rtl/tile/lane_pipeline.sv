@@ -131,6 +131,8 @@ module lane_pipeline
   // Classify ordered sets
 
   logic [31:0]           plain_data;
+  logic                  previous_bit;
+  logic                  precoded_rate;
   logic                  set_valid;
   logic [3:0]            set_feed;
   logic                  set_training;
@@ -138,12 +140,15 @@ module lane_pipeline
   logic                  set_modified;
   logic                  set_wide;
   logic                  set_identifier_match;
+  logic                  set_other_match;
   logic [EVENT_BITS-1:0] set_events;
   logic [63:0]           set_stamp;
   logic                  polarity;
   logic                  lock_state;
   logic                  pin_lock_lost;
-  logic [103:0]          training_fields;
+  logic [79:0]           training_fields;
+  logic [23:0]           alternate_info_group;
+  logic                  information_equal;
 
   os_classifier u_classifier (
     .clock(line_clk),
@@ -152,6 +157,8 @@ module lane_pipeline
     .aligned_valid(aligned_valid),
     .aligned_data(aligned_data),
     .plain_data(plain_data),
+    .previous_bit(previous_bit),
+    .precoded_rate(precoded_rate),
     .aligned_k(aligned_k),
     .aligned_index(aligned_index),
     .aligned_start(aligned_start),
@@ -174,12 +181,15 @@ module lane_pipeline
     .set_modified(set_modified),
     .set_wide(set_wide),
     .set_identifier_match(set_identifier_match),
+    .set_other_match(set_other_match),
     .set_events(set_events),
     .set_stamp(set_stamp),
     .polarity(polarity),
     .lock_state(lock_state),
     .pin_lock_lost(pin_lock_lost),
-    .training_fields(training_fields)
+    .training_fields(training_fields),
+    .alternate_info_group(alternate_info_group),
+    .information_equal(information_equal)
   );
 
   // Descramble and track fields
@@ -191,7 +201,6 @@ module lane_pipeline
   logic [33:0] link_group;
   logic [31:0] equalization_group;
   logic [31:0] alternate_group;
-  logic [23:0] alternate_info_group;
   logic [7:0]  match_count;
   logic [2:0]  state_rate;
   logic        state_idle;
@@ -212,6 +221,8 @@ module lane_pipeline
     .locked(locked),
     .lock_gained(lock_gained),
     .plain_data(plain_data),
+    .previous_bit(previous_bit),
+    .precoded_rate(precoded_rate),
     .set_valid(set_valid),
     .set_feed(set_feed),
     .set_training(set_training),
@@ -219,7 +230,9 @@ module lane_pipeline
     .set_modified(set_modified),
     .set_wide(set_wide),
     .set_identifier_match(set_identifier_match),
+    .set_other_match(set_other_match),
     .training_fields(training_fields),
+    .information_equal(information_equal),
     .state_rate(state_rate),
     .state_idle(state_idle),
     .link_change(link_change),
@@ -229,7 +242,6 @@ module lane_pipeline
     .link_group(link_group),
     .equalization_group(equalization_group),
     .alternate_group(alternate_group),
-    .alternate_info_group(alternate_info_group),
     .match_count(match_count),
     .tracker_valid(tracker_valid),
     .tracker_kind(tracker_kind),

@@ -9,6 +9,8 @@ module os_classifier
   input  logic                  aligned_valid,
   input  logic [31:0]           aligned_data,
   input  logic [31:0]           plain_data,
+  input  logic                  previous_bit,
+  input  logic                  precoded_rate,
   input  logic [3:0]            aligned_k,
   input  logic [2:0]            aligned_index,
   input  logic                  aligned_start,
@@ -31,12 +33,15 @@ module os_classifier
   output logic                  set_modified,
   output logic                  set_wide,
   output logic                  set_identifier_match,
+  output logic                  set_other_match,
   output logic [EVENT_BITS-1:0] set_events,
   output logic [63:0]           set_stamp,
   output logic                  polarity,
   output logic                  lock_state,
   output logic                  pin_lock_lost,
-  output logic [103:0]          training_fields
+  output logic [79:0]           training_fields,
+  output logic [23:0]           alternate_info_group,
+  output logic                  information_equal
 );
 
   localparam logic [2:0] KIND_NONE = 3'd0;
@@ -124,24 +129,35 @@ module os_classifier
   // or TS2 identifier. At 8b/10b the symbols are compared as delivered, from the aligner's
   // registers, so that the descrambler is not in front of the 8b/10b decisions.
 
-  logic [3:0] wide_ts1;
-  logic [3:0] wide_ts2;
-  logic [1:0] wide_identifiers_q;
-  logic [1:0] wide_identifiers;
-  logic [3:0] byte_ts1;
-  logic [3:0] byte_ts2;
-  logic [3:0] byte_ts1_inverted;
-  logic [3:0] byte_ts2_inverted;
-  logic [3:0] identifiers_q;
-  logic [3:0] word_2_match;
-  logic [3:0] word_3_match;
-  logic [3:0] identifiers;
+  logic [31:0] other_data;
+  logic [3:0]  wide_ts1;
+  logic [3:0]  wide_ts2;
+  logic [3:0]  other_ts1;
+  logic [3:0]  other_ts2;
+  logic        wide_identifier_q;
+  logic        wide_identifier;
+  logic        other_identifier_q;
+  logic        other_identifier;
+  logic [3:0]  byte_ts1;
+  logic [3:0]  byte_ts2;
+  logic [3:0]  byte_ts1_inverted;
+  logic [3:0]  byte_ts2_inverted;
+  logic [3:0]  identifiers_q;
+  logic [3:0]  word_2_match;
+  logic [3:0]  word_3_match;
+  logic [3:0]  identifiers;
+
+  // Decode the other way at 32 GT/s. In symbols 10 to 13 it differs from the tracker's word by
+  // the bit received before each bit, whichever way the tracker decodes.
+  assign other_data = plain_data ^ {aligned_data[30:0], previous_bit};
 
   for (genvar position = 0; position < 4; position++) begin : g_identifier
     logic data_symbol;
 
     assign wide_ts1[position] = plain_data[8 * position +: 8] == TS1_IDENTIFIER;
     assign wide_ts2[position] = plain_data[8 * position +: 8] == TS2_IDENTIFIER;
+    assign other_ts1[position] = other_data[8 * position +: 8] == TS1_IDENTIFIER;
+    assign other_ts2[position] = other_data[8 * position +: 8] == TS2_IDENTIFIER;
     assign data_symbol = !aligned_k[position];
     assign byte_ts1[position] = data_symbol && aligned_data[8 * position +: 8] == TS1_IDENTIFIER;
     assign byte_ts2[position] = data_symbol && aligned_data[8 * position +: 8] == TS2_IDENTIFIER;
@@ -150,7 +166,8 @@ module os_classifier
   end
 
   // 128b/130b: symbols 10 and 11 in word 2, 12 and 13 in word 3
-  assign wide_identifiers = wide_identifiers_q & {wide_ts2[0] && wide_ts2[1], wide_ts1[0] && wide_ts1[1]};
+  assign wide_identifier = wide_identifier_q && (current_second ? wide_ts2[0] && wide_ts2[1] : wide_ts1[0] && wide_ts1[1]);
+  assign other_identifier = other_identifier_q && (current_second ? other_ts2[0] && other_ts2[1] : other_ts1[0] && other_ts1[1]);
 
   // 8b/10b: symbols 10 and 11 in word 2 (6 and 7 in word 1 for modified sets), 12 to 15 in word 3
   assign word_2_match[0] = byte_ts1[2] && byte_ts1[3];
@@ -192,6 +209,7 @@ module os_classifier
   logic                  second;
   logic                  modified;
   logic                  identifier_match;
+  logic                  other_match;
   logic [EVENT_BITS-1:0] events;
   logic                  narrow_standard;
   logic                  narrow_modified;
@@ -217,6 +235,7 @@ module os_classifier
     second = 1'b0;
     modified = 1'b0;
     identifier_match = 1'b0;
+    other_match = 1'b0;
     events = '0;
     if (set_end && current_kind != KIND_NONE) begin
       complete = 1'b1;
@@ -230,7 +249,8 @@ module os_classifier
             feed = current_second ? FEED_TS2 : FEED_TS1;
             training = 1'b1;
             second = current_second;
-            identifier_match = current_second ? wide_identifiers[1] : wide_identifiers[0];
+            identifier_match = wide_identifier;
+            other_match = precoded_rate && other_identifier;
           end else if (narrow_ts) begin
             second = narrow_second;
             modified = !narrow_standard;
@@ -275,7 +295,8 @@ module os_classifier
       active_q <= 1'b0;
       kind_q <= KIND_NONE;
       second_q <= 1'b0;
-      wide_identifiers_q <= '0;
+      wide_identifier_q <= 1'b0;
+      other_identifier_q <= 1'b0;
       identifiers_q <= '0;
       modified_q <= '0;
       parity_q <= '0;
@@ -292,7 +313,8 @@ module os_classifier
         parity_q <= word_parity;
       end
       if (aligned_valid && aligned_index == 3'd2) begin
-        wide_identifiers_q <= {wide_ts2[2] && wide_ts2[3], wide_ts1[2] && wide_ts1[3]};
+        wide_identifier_q <= current_second ? wide_ts2[2] && wide_ts2[3] : wide_ts1[2] && wide_ts1[3];
+        other_identifier_q <= current_second ? other_ts2[2] && other_ts2[3] : other_ts1[2] && other_ts1[3];
         identifiers_q <= word_2_match;
         modified_q <= modified_q & {4{aligned_k == 4'd0}};
         parity_q <= parity_q ^ word_parity;
@@ -378,6 +400,7 @@ module os_classifier
       set_modified <= 1'b0;
       set_wide <= 1'b0;
       set_identifier_match <= 1'b0;
+      set_other_match <= 1'b0;
       set_events <= '0;
     end else begin
       set_valid <= complete;
@@ -387,6 +410,7 @@ module os_classifier
       set_modified <= modified;
       set_wide <= aligned_wide;
       set_identifier_match <= identifier_match;
+      set_other_match <= other_match;
       set_events <= events;
     end
   end
@@ -404,16 +428,14 @@ module os_classifier
     set_stamp <= start_stamp;
   end
 
-  // Capture symbols 1, 2 and 4 to 14
+  // Capture symbols 1, 2 and 4 to 11
 
   logic        fields_0_clock;
   logic        fields_1_clock;
   logic        fields_2_clock;
-  logic        fields_3_clock;
   logic [15:0] symbols_1_2;
   logic [31:0] symbols_4_7;
   logic [31:0] symbols_8_11;
-  logic [23:0] symbols_12_14;
 
   clock_gate u_fields_0_gate (
     .clock(clock),
@@ -436,13 +458,6 @@ module os_classifier
     .gated_clock(fields_2_clock)
   );
 
-  clock_gate u_fields_3_gate (
-    .clock(clock),
-    .enable(aligned_valid && aligned_index == 3'd3),
-    .test_enable(test_mode),
-    .gated_clock(fields_3_clock)
-  );
-
   always_ff @(posedge fields_0_clock) begin
     symbols_1_2 <= plain_data[23:8];
   end
@@ -455,10 +470,30 @@ module os_classifier
     symbols_8_11 <= plain_data;
   end
 
-  always_ff @(posedge fields_3_clock) begin
-    symbols_12_14 <= plain_data[23:0];
+  assign training_fields = {symbols_8_11, symbols_4_7, symbols_1_2};
+
+  // Keep symbols 12 to 14 of the last modified set. Such a set always has valid fields, so its
+  // word 3 is compared and taken as it passes, a cycle ahead of the tracker's other groups. A set
+  // that ends in a reset cycle is skipped, as the tracker skips it.
+
+  logic        information_clock;
+  logic [23:0] information_new;
+
+  assign information_new = plain_data[23:0];
+
+  clock_gate u_information_gate (
+    .clock(clock),
+    .enable(modified && !reset),
+    .test_enable(test_mode),
+    .gated_clock(information_clock)
+  );
+
+  always_ff @(posedge information_clock) begin
+    alternate_info_group <= information_new;
   end
 
-  assign training_fields = {symbols_12_14, symbols_8_11, symbols_4_7, symbols_1_2};
+  always_ff @(posedge clock) begin
+    information_equal <= information_new == alternate_info_group;
+  end
 
 endmodule
