@@ -56,7 +56,7 @@ $(TILE)/globalplace.stamp: $(TILE)/2_floorplan.odb flow/globalplace.tcl $(FLOW_C
 	$(stamp)
 $(TILE)/place.stamp: $(TILE)/3_globalplace.odb flow/place.tcl $(FLOW_COMMON) flow/ltssm_tile.tcl constraints/ltssm_tile.sdc constraints/ltssm_tile.func.sdc FORCE
 	$(stamp)
-$(TILE)/cts.stamp: $(TILE)/3_placed.odb flow/cts.tcl $(FLOW_COMMON) flow/ltssm_tile.tcl constraints/ltssm_tile.sdc constraints/ltssm_tile.func.sdc FORCE
+$(TILE)/cts.stamp: $(TILE)/3_placed.odb flow/cts.tcl flow/clock_groups.tcl $(FLOW_COMMON) flow/ltssm_tile.tcl constraints/ltssm_tile.sdc constraints/ltssm_tile.func.sdc FORCE
 	$(stamp)
 $(TILE)/route.stamp: $(TILE)/4_cts.odb flow/route.tcl $(FLOW_COMMON) flow/ltssm_tile.tcl constraints/ltssm_tile.sdc constraints/ltssm_tile.func.sdc FORCE
 	$(stamp)

@@ -17,6 +17,12 @@ if {[info exists trunk_clock]} {
   trunk::before_tree
 }
 
+# In the tile, the clock gates and a root for each unit's ungated registers are the sinks of one
+# upper tree, so that the builder has no register tree to balance against the gated branches
+if {[info exists clock_group_minimum]} {
+  source flow/clock_groups.tcl
+}
+
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   {*}[expr {[info exists cts_args] ? $cts_args : {}}] \

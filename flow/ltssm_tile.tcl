@@ -37,6 +37,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_args {-sink_clustering_size 20 -sink_clustering_max_diameter 25 -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
   -macro_clustering_size 8 -macro_clustering_max_diameter 40 -dont_use_dummy_load}
+# Ungated registers hang on one root per unit, a lane's units under 60 registers sharing one
+set clock_group_minimum 60
 set hold_margin 12
 
 # Routing
