@@ -40,6 +40,9 @@ estimate_parasitics -placement
 if {[info exists trunk_clock]} {
   trunk::annotate
 }
+if {[info exists clock_group_minimum]} {
+  balance_clock_branches
+}
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -repair_tns 100

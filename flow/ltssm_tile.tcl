@@ -37,8 +37,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_args {-sink_clustering_size 20 -sink_clustering_max_diameter 25 -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
   -macro_clustering_size 8 -macro_clustering_max_diameter 40 -dont_use_dummy_load}
-# Ungated registers hang on one root per unit, a lane's units under 60 registers sharing one
-set clock_group_minimum 60
+# Ungated registers hang on a root of their own unit, units under 200 registers on one root for
+# their lane, so that each lane's ungated registers form one branch beside its clock gates
+set clock_group_minimum 200
+# Branches whose registers arrive more than 15 ps from the mean are moved up the tree or delayed.
+# One buffer stage is 20 to 30 ps at SS, so a narrower window makes branches swing across it.
+set clock_branch_tolerance 15
+set clock_branch_rounds 3
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 12
 
 # Routing
