@@ -308,35 +308,43 @@ wrapper. The top's register trees have ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buff
 ``BUFx12f`` leaves of at most 20 registers within 25 um and no dummy loads, and its trunk has SLVT
 ``INVx13`` inverters.
 
-The tile's clock reaches 6,193 flops: 1,651 directly and 4,542 behind 78 clock gates. A gate
-holds 16 to 265 flops (the aligners' window gates 265 each, a merge queue slot 32 to 64, the merge
-queue's skid and output registers 123 each). The builder makes one tree for the gates' clock pins,
-one for the free flops and one below each gate, and then balances them with delay buffers at
-their roots, so every flop arrives about as late as the slowest gated branch. A gated flop sees
-the root, two to five buffers to its gate, the gate (about 25 ps at SS) and two or three buffers
-below it. A free flop sees eight buffers, the first four of them a balancing chain of about 17 ps
-a stage.
+The tile's clock reaches 6,997 flops: 1,735 directly and 5,262 behind 90 clock gates. A gate
+holds 16 to 264 flops (the aligners' window gates 264 each, a merge queue slot 32 to 64, the merge
+queue's skid and output registers 123 each). Left to itself, the builder makes one tree for the
+gates' clock pins and one for the ungated flops, and then balances them with delay buffers until
+both reach the slowest gated branch. Its delay stages are coarse, and in release 1.2 most branches
+ended later than the window gates that set the target.
 
-The tile's latency therefore follows the delay of a stage more than the number of stages, and
-the tree is built for fast stages (``cts_args`` in ``flow/ltssm_tile.tcl``):
+The tile's tree therefore has one upper tree, whose sinks are the clock gates and a root buffer
+for each group of ungated flops (``flow/clock_groups.tcl``, with its settings in
+``flow/ltssm_tile.tcl``):
 
-- Every clock buffer is an SLVT ``BUFx12f``, the root included. On the same placement, SLVT took
-  the mean arrival at the tree from 232 to 201 ps at SS (the flow's reading, with the port's
-  driving cell; runs/tile-clock-tree.rst).
-- The free flops and those below each gate are clustered at most 20 within 25 um, and each
-  cluster is driven by a ``BUFx12f`` (``-sink_clustering_buffer``). The builder's default leaf, a
-  ``BUFx8`` with clusters sized by its capacitance limit, took about 37 ps at SS where a
-  ``BUFx12f`` leaf takes 27 to 33 ps. With the clusters this took the mean from 199 to 190 ps.
-- The clock gates are clustered at most 8 within 40 um on the gates' tree.
-- The builder adds no dummy loads (``-dont_use_dummy_load``). In release 1.0 it had added 612
-  cells that only even out the load of its branches, each switching with the clock.
+- The ungated flops of each lane hang on one ``BUFx12f`` root at their centre, and so do those of
+  the merge queue and those of the tile's own level. A unit with ``clock_group_minimum`` (200) or
+  more ungated flops would get a root of its own. Smaller groups (a root for every unit of 60 or
+  more) gave the same mean but about 130 more clock buffers.
+- The builder is given ``line_clk``, every gate's output and every group's net as clock nets. It
+  builds the upper tree over the 96 sinks and one tree below each gate and group, and adds no delay
+  buffers, since no register tree is left to balance.
+- After the tree, a branch whose flops arrive more than ``clock_branch_tolerance`` (15 ps) from the
+  mean at SS is corrected, in up to three rounds: a late branch's sink moves to the net ahead of
+  its driver in the upper tree, at most two sinks onto one net a round, and an early branch gets
+  one ``BUFx4`` ahead of its sink. A stage is 20 to 30 ps at SS, so a narrower window makes
+  branches swing across it. ``reports/cts.branches.txt`` lists each move.
 
-The tree has 654 buffers and 14 delay buffers, against 892 buffers, 11 delay buffers and 612
-dummy loads in release 1.0. The builder puts the gates' root in the middle of the core and the
-free flops' balancing chain under the clock pin, 10 um from it. Two limits keep it from being shallower. ``ICGx2``, the cell that the
-RTL instantiates, drives one buffer well: with the leaves of each gate hung on the gate itself,
-the gated flops arrived about 50 ps later. And each window gate needs three buffers below it for
-its 265 flops, so those branches set the latency to which the builder balances the rest.
+Every clock buffer is an SLVT ``BUFx12f``, the root included, and the branch delays are SLVT
+``BUFx4``. On the same placement, SLVT took the mean arrival at the tree from 232 to 201 ps at SS
+(the flow's reading, with the port's driving cell; runs/tile-clock-tree.rst). Flops are clustered
+at most 20 within 25 um under a ``BUFx12f`` leaf, which took about 9 ps off the builder's default
+``BUFx8`` leaf, and the gates at most 8 within 40 um. The builder adds no dummy loads
+(``-dont_use_dummy_load``); in release 1.0 it had added 612 cells that only even out the load of
+its branches.
+
+On release 1.2's placement the tree has 829 buffers, 47 of them branch delays, against 790 with 27
+delay buffers from the builder, and the mean arrival at the tree fell from 176.6 to 157.9 ps at
+SS (run record *Tile clock tree: gates and ungated registers on one upper tree*). ``ICGx2``, the cell that the RTL instantiates, drives one
+buffer well, and each window gate needs three buffers below it for its 264 flops, so the window
+gates' branches remain the latest.
 
 .. list-table:: Tile clock arrival at the registers in the views (extracted, no port driver)
    :header-rows: 1
