@@ -138,10 +138,11 @@ proc balance_clock_branches {} {
     foreach sink $early {
       set net [$sink getNet]
       lassign [$sink getAvgXY] ok x y
-      set buffer [odb::dbInst_create $block $master clk_branch_delay$delays]
+      set kind [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? "gate" : "tree"}]
+      set buffer [odb::dbInst_create $block $master clk_${kind}_delay$delays]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block clk_branch_delay${delays}_out]
+      set delayed [odb::dbNet_create $block clk_${kind}_delay${delays}_out]
       $delayed setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $delayed

@@ -44,7 +44,8 @@ when ``clock_group_minimum`` is set, so only in the tile):
 - After the tree, each branch whose registers arrive more than 15 ps from the mean at SS is
   corrected, in up to three rounds: a late branch's sink moves to the net ahead of its driver in
   the upper tree, at most two sinks onto one net a round, and an early branch gets one ``BUFx4``
-  ahead of its sink. ``reports/cts.branches.txt`` lists each move.
+  ahead of its sink (``clk_gate_delay<N>`` or ``clk_tree_delay<N>``, which the clock census counts
+  as delay chains). ``reports/cts.branches.txt`` lists each move.
 
 On this placement the correction moved the sinks of three window gates and two lane groups one
 level up and put 47 buffers ahead of early gates. A gated and an ungated register now both see
@@ -152,9 +153,10 @@ Not run
   the new settings in the tile's settings file change the stamps of every tile stage, so make
   would also have run synthesis and placement again.
 - TT was not read at the tree.
-- The hold buffers rose by 259. They were not sorted into scan and functional paths, which the
-  census does only on a routed level, and the scan chains were not reordered for the new
-  branches.
+- The hold buffers rose by 259. Counted by the pin that ends each chain, 374 end on a scan input
+  against 260 in release 1.2, and 24 on a data input against 27. The chains keep the ungated
+  registers of all lanes together, as they were one clock net at placement, and now cross from
+  one lane's branch to another's. They were not reordered by the new groups.
 - Without the ports' driving cells, hold at SS reads +0.9 ps at the tree against +31.3 ps for
   release 1.2, on the path from ``scan_in[0]`` to the first register of its chain, which sits
   19 ps after the register that the input delays count from. The flow and sign-off time the tile
