@@ -153,10 +153,11 @@ Not run
   the new settings in the tile's settings file change the stamps of every tile stage, so make
   would also have run synthesis and placement again.
 - TT was not read at the tree.
-- The hold buffers rose by 259. Counted by the pin that ends each chain, 374 end on a scan input
-  against 260 in release 1.2, and 24 on a data input against 27. The chains keep the ungated
-  registers of all lanes together, as they were one clock net at placement, and now cross from
-  one lane's branch to another's. They were not reordered by the new groups.
+- The hold buffers rose by 259. By the input that each drives, 374 drive a scan input (260 in
+  release 1.2), 637 an inverter ahead of a data input (489), 254 another buffer (254) and 24 a
+  data input directly (27). The scan chains keep the ungated registers of all lanes together, as
+  they were one clock net at placement, and now cross from one lane's branch to another's. They
+  were not reordered by the new groups.
 - Without the ports' driving cells, hold at SS reads +0.9 ps at the tree against +31.3 ps for
   release 1.2, on the path from ``scan_in[0]`` to the first register of its chain, which sits
   19 ps after the register that the input delays count from. The flow and sign-off time the tile
