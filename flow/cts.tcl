@@ -17,7 +17,7 @@ if {[info exists trunk_clock]} {
   trunk::before_tree
 }
 
-# In the tile, the clock gates and a root for each unit's ungated registers are the sinks of one
+# In the tile, the clock gates and a root for each group of ungated registers are the sinks of one
 # upper tree, so that the builder has no register tree to balance against the gated branches
 if {[info exists clock_group_minimum]} {
   source flow/clock_groups.tcl

@@ -83,9 +83,9 @@ compares.
    * - Figure
      - Release 1.2
      - This flow
-   * - mean clock arrival, SS and FF
-     - 176.6, 117.3 ps
-     - 157.9, 103.8 ps
+   * - mean clock arrival, SS, TT and FF
+     - 176.6, 137.9, 117.3 ps
+     - 157.9, 122.5, 103.8 ps
    * - earliest and latest register, SS
      - 149.8 and 199.7 ps
      - 135.4 and 176.0 ps
@@ -95,18 +95,18 @@ compares.
    * - mean of ungated and of gated registers, SS
      - 178.8 and 175.8 ps
      - 160.3 and 157.1 ps
-   * - port registers farthest from the mean, SS and FF (450 registers)
-     - 8.8, 8.6 ps
-     - 15.9, 12.2 ps
+   * - port registers farthest from the mean, SS, TT and FF (450 registers)
+     - 8.8, 7.5, 8.6 ps
+     - 15.9, 12.4, 12.2 ps
    * - clock buffers (of them delay buffers)
      - 790 (27)
      - 829 (47)
-   * - clock network power, SS and FF (share of the total)
-     - 4.52 mW (19.1%), 6.77 mW (18.2%)
-     - 4.68 mW (19.6%), 7.06 mW (18.8%)
-   * - worst clock slew at a register, SS
-     - 31.9 ps
-     - 31.9 ps
+   * - clock network power, SS, TT and FF (share of the total)
+     - 4.52 mW (19.1%), 4.96 mW (17.7%), 6.77 mW (18.2%)
+     - 4.68 mW (19.6%), 5.14 mW (18.2%), 7.06 mW (18.8%)
+   * - worst clock slew at a register, SS and TT (limit 60 ps at TT)
+     - 31.9, 26.9 ps
+     - 31.9, 26.9 ps
    * - hold buffers after the tree
      - 1,001
      - 1,260
@@ -123,9 +123,9 @@ compares.
      - 66 s
      - 83 s
 
-Release 1.2's routed views read 172.6 ps at SS and 115.5 ps at FF, 0.977 and 0.985 times its
-tree-stage figures above. At the same ratios this tree would give about 154 ps at SS and 102 ps
-at FF in the views, 16 ps under the release's 170 ps. A second reading agrees: both databases
+Release 1.2's routed views read 172.6, 135.2 and 115.5 ps at SS, TT and FF, 0.977, 0.980 and
+0.985 times its tree-stage figures above. At the same ratios this tree would give about 154, 120
+and 102 ps in the views, 16 ps under the release's 170 ps at SS. A second reading agrees: both databases
 routed globally in a scratch session (the route stage's layers and adjustment, no repair) and
 timed on the global routes gave 182.9 and 122.3 ps for release 1.2 and 163.9 and 108.7 ps for
 this tree, which at release 1.2's ratio of 0.944 is 154.7 and 102.6 ps. Both are estimates, since
@@ -152,7 +152,6 @@ Not run
 - The stage was run by its command on release 1.2's placement, not through ``make cts-tile``:
   the new settings in the tile's settings file change the stamps of every tile stage, so make
   would also have run synthesis and placement again.
-- TT was not read at the tree.
 - The hold buffers rose by 259. By the input that each drives, 374 drive a scan input (260 in
   release 1.2), 637 an inverter ahead of a data input (489), 254 another buffer (254) and 24 a
   data input directly (27). The scan chains keep the ungated registers of all lanes together, as
