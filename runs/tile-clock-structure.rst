@@ -25,8 +25,9 @@ branches that set the target:
    g_lane[1] u_fields_2_gate (32)          141.0     199.0
    ungated registers (1,735)                  -      178.8
 
-The aligners' window gates, with three buffers below the gate, were the slowest branches before
-balancing, yet their registers arrived earliest after it.
+The aligners' window gates have three buffers below the gate, and their branches are the latest
+in a tree built without any balancing (section Fix). After the builder's balancing their
+registers arrived earliest.
 
 Fix
 ---
@@ -125,9 +126,9 @@ compares.
 
 Release 1.2's routed views read 172.6, 135.2 and 115.5 ps at SS, TT and FF, 0.977, 0.980 and
 0.985 times its tree-stage figures above. At the same ratios this tree would give about 154, 120
-and 102 ps in the views, 16 ps under the release's 170 ps at SS. A second reading agrees: both databases
-routed globally in a scratch session (the route stage's layers and adjustment, no repair) and
-timed on the global routes gave 182.9 and 122.3 ps for release 1.2 and 163.9 and 108.7 ps for
+and 102 ps in the views, 16 ps under the release target of 170 ps at SS. A second reading
+agrees: both databases routed globally in a scratch session (the route stage's layers and
+adjustment, no repair) and timed on the global routes gave 182.9 and 122.3 ps for release 1.2 and 163.9 and 108.7 ps for
 this tree, which at release 1.2's ratio of 0.944 is 154.7 and 102.6 ps. Both are estimates, since
 this tree has not been routed in detail.
 
@@ -136,8 +137,9 @@ Tried and dropped
 
 - One root for all 1,735 ungated registers: the builder gave it a four-level tree, and those
   registers arrived 47 ps after the gated ones (mean 185.1 ps with the port's driving cell).
-- A root for every unit of 60 or more ungated registers (14 roots): the same mean, but 910 clock
-  buffers and 5.57 mW of clock power at SS, because each small group gets a tree of its own.
+- A root for every unit of 60 or more ungated registers (14 roots), without the correction: the
+  same mean, but 910 clock buffers and 5.57 mW of clock power at SS, because each small group gets
+  a tree of its own. With one root per lane the builder made 782.
 - A window of 10 ps in place of 15: branches swung across it, 61 delay buffers and 19 moves for
   the same mean and 1,255 hold buffers.
 - Two calls of the tree builder in one session (the branches first, then the upper tree): the
