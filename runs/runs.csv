@@ -88,3 +88,4 @@ tile-area-1.3,ltssm_tile,synth,,,,,,4358.2,RTL 673de07: other-way check and info
 tile-area-1.3,ltssm_tile,place,114.3,0.0,19.1,,,4852.7,RTL 673de07 in the frozen outline: 33239 cells; 64.0% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
 tile-area-1.3,ltssm_tile,synth,,,,,,4323.1,RTL 5584fbe: key and decode without masks by word index; lane 0 tracker 1210 cells and classifier 1048; tile 32991 cells
 tile-area-1.3,ltssm_tile,place,138.2,0.0,19.1,,,4815.1,RTL 5584fbe in the frozen outline: 32659 cells; 63.5% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
+tile-clock-structure,ltssm_tile,cts,12.7,0.0,6.2,,,5370.4,tree stage on release 1.2's placement: gates and one root per lane of ungated registers on one upper tree; mean arrival at SS 157.9 ps at the tree without the port driver (176.6 ps for release 1.2); 1260 hold buffers
