@@ -95,6 +95,24 @@ object, and on a supply pin that is on no net or a grid that does not reach its 
 mode the check frees ``test_mode`` again, because OpenSTA passes no rising clock edge through a
 clock gate whose test enable is held at 1 and would report the gated registers as unclocked.
 
+A change to the tile's RTL that is meant to keep its function, such as an area change, is
+checked with ``make check-tile-lockstep``. Each of the 12 bench runs of the top is simulated with
+a copy of release 1.2's tile beside each of the eight tiles. The copy's modules and package carry
+the prefix ``release_1_2_``, and a checker bound into ``ltssm_tile`` gives it the same inputs.
+At every falling edge of ``line_clk``, from the first rising edge that samples ``line_rst_n``
+released, it compares all 11 output ports, ``scan_out`` included. Verilator starts every variable
+at 0, so both tiles leave reset with the same register values. A run passes when the bench prints
+BENCH PASS and no port of any tile differed. The first difference of each port and tile is printed
+with its time and both values, and ``build/checks/tile_lockstep/logs/`` holds each run's log.
+
+Release 1.2's RTL is this checkout's RTL with ``tests/cases/release-1.2-rtl.patch`` applied. You
+must run ``make release-1.2-patch`` after each commit that changes ``rtl/``, since a patch that
+does not apply fails the check. Before that, you can set ``LOCKSTEP_REFERENCE`` to a folder whose
+``rtl/`` holds release 1.2's RTL (``git archive 9b9bc55 rtl`` unpacked there). The check also fails
+when the tile's port list differs from release 1.2's in name, width or order. To see it fail, run it
+with ``LOCKSTEP_MUTATION=1``, which inverts bit 0 of the merge queue's record stamp in the
+simulated tile.
+
 Synthesis
 ---------
 

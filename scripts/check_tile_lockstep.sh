@@ -93,7 +93,7 @@ else
   cp -r rtl "$out/reference/rtl"
   if grep -q '^diff ' "$reference_patch"; then
     echo "check_tile_lockstep: reference RTL is this RTL with $reference_patch applied"
-    patch -s -d "$out/reference" -p1 < "$reference_patch" > "$out/reference.patch.log" 2>&1 \
+    patch -s -N -d "$out/reference" -p1 < "$reference_patch" > "$out/reference.patch.log" 2>&1 \
       || fail "$reference_patch does not apply to this RTL, see $out/reference.patch.log"
   else
     echo "check_tile_lockstep: $reference_patch is empty, so the reference RTL is this RTL"
@@ -168,7 +168,7 @@ for name in ("line_clk", "line_rst_n", "tile_index"):
     if name not in inputs:
         sys.exit(f"the tile has no input {name}")
 
-lines = ["// Tile lockstep checker", "", "module tile_lockstep_checker ("]
+lines = ["// Tile lockstep checker, written by scripts/check_tile_lockstep.sh", "", "module tile_lockstep_checker ("]
 lines += [f"  input logic {width + ' ' if width else ''}{name}," for _, width, name in reference]
 lines[-1] = lines[-1].rstrip(",")
 lines += [");", ""]
@@ -194,8 +194,7 @@ lines += ["  // Start at the first edge that samples the reset released",
           "  end",
           ""]
 
-# Sampling on the falling edge reads every output settled, whichever gated clock moved it.
-lines += ["  // Compare every output in the middle of each cycle",
+lines += ["  // Sample on the falling edge, where every output has settled whichever gated clock moved it",
           "  always @(negedge line_clk) begin",
           "    if (released) begin",
           "      cycles++;"]
@@ -265,8 +264,9 @@ run_lockstep() {
       || grep -q -E '^LOCKSTEP tile [0-7]: 0 cycles' "$log"; then
     verdict=FAIL
   fi
-  echo "check_tile_lockstep: run $plusargs $verdict ($bench, $tiles of 8 tiles compared over $cycles tile cycles, $mismatching ports mismatching, $seconds s)"
-  grep '^LOCKSTEP MISMATCH' "$log" | head -20 | sed 's/^/  /'
+  echo "check_tile_lockstep: run $plusargs $verdict ($bench, $tiles of 8 tiles compared over $cycles tile cycles, $mismatching tile ports mismatching, $seconds s)"
+  grep '^LOCKSTEP MISMATCH' "$log" | head -4 | sed 's/^/  /'
+  [ "$mismatching" -le 4 ] || echo "  and $((mismatching - 4)) more in $log"
   [ $verdict = PASS ]
 }
 export -f run_lockstep
