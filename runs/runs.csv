@@ -83,3 +83,4 @@ release-1.2-closing,both,signoff,51.7,,4.9,,0,5355.6,closing run: make signoff S
 release-1.2-release-tile,ltssm_tile,signoff,30.1,,8.7,,0,5352.3,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_tile (28 passed; record 23 of 23)
 release-1.2-release-top,ltssm_top,signoff,51.7,,4.9,,0,5355.6,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25) in about 2 h 19 min
 ci-clean-clone-999ccb4,both,ci,,,,,,,clean clone of 999ccb4 with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 839 s
+tile-lockstep,ltssm_tile,rtl,,,,,,,make check-tile-lockstep on release 1.2 RTL with 3 threads: PASS on 12 of 12 bench runs (759272 tile cycles with 11 outputs equal to release 1.2 tile) in 308 s (build 298 s); LOCKSTEP_MUTATION=1 (record stamp bit 0 inverted) fails 11 of 12 runs
