@@ -337,7 +337,7 @@ unit-picture: $(TILE)/3_placed.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_LOGS := $(CHECKS)/signoff
-SIGNOFF_LAYOUT_CHECKS := check-floorplan-tile check-floorplan-top check-bumps fourstate check-timestamp check-scan-exceptions check-freeze check-views check-pin-tables check-changed-logic
+SIGNOFF_LAYOUT_CHECKS := check-floorplan-tile check-floorplan-top check-bumps fourstate check-timestamp check-scan-exceptions check-freeze check-views check-pin-tables check-changed-logic check-tile-lockstep
 SIGNOFF_RESULT_CHECKS := flat-timing views-optimism scan-shift clock-census-tile clock-census-top check-targets
 .PHONY: signoff
 signoff:

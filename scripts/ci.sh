@@ -47,17 +47,23 @@ check() {
   rm -f "$log"
 }
 
-# The mutants of the changed logic run on their own cores alongside the top's function checks, the
-# longest step; their log is printed and counted once both are done
+# The mutants of the changed logic and the tile's comparison with release 1.2's run on their own
+# cores alongside the top's function checks, the longest step; their logs are printed and counted
+# once all are done
 mkdir -p build/ci
 make check-changed-logic > build/ci/changed_logic.log 2>&1 &
 changed_logic=$!
+LOCKSTEP_JOBS=2 make check-tile-lockstep > build/ci/tile_lockstep.log 2>&1 &
+tile_lockstep=$!
 
 check lock signoff lock
 check top-function signoff run signoff/ltssm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$jobs"
 wait "$changed_logic"
 changed_logic_status=$?
 check changed-logic bash -c "cat build/ci/changed_logic.log; exit $changed_logic_status"
+wait "$tile_lockstep"
+tile_lockstep_status=$?
+check tile-lockstep bash -c "cat build/ci/tile_lockstep.log; exit $tile_lockstep_status"
 check tile-function signoff run signoff/ltssm_tile.toml --only lock,design --out build/ci/tile_function -j "$jobs"
 check tile-flow make ci-flow
 check tile-early signoff run signoff/ltssm_tile.toml --early build/ltssm_tile/3_globalplace.odb --out build/ci/tile_early -j "$jobs"
