@@ -472,14 +472,14 @@ module os_classifier
 
   assign training_fields = {symbols_8_11, symbols_4_7, symbols_1_2};
 
-  // Keep symbols 12 to 14 of the last modified set. Such a set always has valid fields, so its
-  // word 3 is compared and taken as it passes, a cycle ahead of the tracker's other groups. A set
-  // that ends in a reset cycle is skipped, as the tracker skips it.
+  // Keep symbols 12 to 14 of the last modified set, as delivered at 8b/10b. Such a set always has
+  // valid fields, so its word 3 is compared and taken as it passes, a cycle ahead of the tracker's
+  // other groups. A set that ends in a reset cycle is skipped, as the tracker skips it.
 
   logic        information_clock;
   logic [23:0] information_new;
 
-  assign information_new = plain_data[23:0];
+  assign information_new = aligned_data[23:0];
 
   clock_gate u_information_gate (
     .clock(clock),
