@@ -715,5 +715,5 @@ fifth merge slot per lane take it to 35,039 cells (809 more flip-flops in a gene
 and the tile then stands at 70.4% utilization after its clock tree in the outline frozen at 58%
 (63.9% routed in release 1.1). Release 1.3 checks the other way of precoding in the classifier,
 keeps the alternate-protocol information group there, and holds the descrambler's LFSR as its next
-23 key bits without masks by word index, which takes 2,048 cells and 205 um2 out of the
+23 key bits without masks by word index, which takes 2,132 cells and 210 um2 out of the
 synthesized tile with the same function. The runs record the count of each unit.

@@ -87,3 +87,5 @@ tile-area-1.3,ltssm_tile,synth,,,,,,4358.2,RTL 673de07: other-way check and info
 tile-area-1.3,ltssm_tile,place,114.3,0.0,19.1,,,4852.7,RTL 673de07 in the frozen outline: 33239 cells; 64.0% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
 tile-area-1.3,ltssm_tile,synth,,,,,,4323.1,RTL 5584fbe: key and decode without masks by word index; lane 0 tracker 1210 cells and classifier 1048; tile 32991 cells
 tile-area-1.3,ltssm_tile,place,138.2,0.0,19.1,,,4815.1,RTL 5584fbe in the frozen outline: 32659 cells; 63.5% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
+tile-area-1.3,ltssm_tile,synth,,,,,,4317.9,RTL 54ae904: information group from the delivered word; lane 0 tracker 1210 cells and classifier 1027; tile 32907 cells
+tile-area-1.3,ltssm_tile,place,124.6,0.0,19.1,,,4810.6,RTL 54ae904 in the frozen outline: 32599 cells; 63.4% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks

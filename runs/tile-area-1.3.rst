@@ -3,9 +3,9 @@ Tile area in the classifier and field tracker
 
 Release 1.2 left the tile at 66.3% utilization after placement in the outline frozen at 58%, and
 the floorplan check accepts 58% +-3. Per lane the field tracker and the classifier took 340 um2 of
-the 4,528 um2 that the tile synthesized to. Five changes take 46 um2 a lane out of the two units
-(lane 0), and 205 um2 out of the synthesized tile, with the tile's function kept exactly. The
-tile now stands at 63.5% after placement.
+the 4,528 um2 that the tile synthesized to. Six changes take 48 um2 a lane out of the two units
+(lane 0), and 210 um2 out of the synthesized tile, with the tile's function kept exactly. The
+tile now stands at 63.4% after placement.
 
 Changes
 -------
@@ -39,6 +39,9 @@ compares symbols 10 to 13, captures symbols 1, 2 and 4 to 11, and takes word 3 o
 sets, which are 8b/10b. The tracker now keys and decodes every bit, and only bit 8 of word 0 keeps
 its decode against 1.
 
+Modified sets come only at 8b/10b, where the tracker's word is the delivered one, so the
+classifier takes the information group and its comparison from the delivered word.
+
 Results
 -------
 
@@ -47,9 +50,9 @@ Lane 0 from ``build/ltssm_tile/synth_stat.txt`` after ``make synth-tile``:
 .. code-block:: text
 
    release 1.2   lane_field_tracker  1772  218.233 cells   os_classifier   937  121.801 cells
-   5584fbe       lane_field_tracker  1210  158.499 cells   os_classifier  1048  135.346 cells
+   54ae904       lane_field_tracker  1210  158.499 cells   os_classifier  1027  134.049 cells
    Chip area for top module '\ltssm_tile': 4528.052280   (release 1.2)
-   Chip area for top module '\ltssm_tile': 4323.115800   (5584fbe)
+   Chip area for top module '\ltssm_tile': 4317.925320   (54ae904)
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +89,10 @@ Lane 0 from ``build/ltssm_tile/synth_stat.txt`` after ``make synth-tile``:
      - 1,210, 158.5, 172
      - 1,048, 135.3, 217
      - 32,991, 4,323.1
+   * - information group from the delivered word (``54ae904``)
+     - 1,210, 158.5, 172
+     - 1,027, 134.0, 217
+     - 32,907, 4,317.9
 
 Lanes 1 to 3 come out alike and differ from lane 0 in the tracker, which takes 149.1 um2 there at
 ``5584fbe`` (160.1 um2 at ``673de07``).
@@ -97,16 +104,16 @@ the key logic for the new use of the word, so the group moved to the classifier.
 Placement
 ---------
 
-``make place-tile`` of ``5584fbe`` in the frozen outline, against release 1.2's placement in
+``make place-tile`` of ``54ae904`` in the frozen outline, against release 1.2's placement in
 continuous integration, both with ideal clocks:
 
 .. code-block:: text
 
-   cells 32659
-   cell_area_um2 4815.1
+   cells 32599
+   cell_area_um2 4810.6
    core_area_um2 7634.5
-   utilization_pct 63.5
-   setup_slack_ps 138.2
+   utilization_pct 63.4
+   setup_slack_ps 124.6
    hold_slack_ps 19.1
 
 .. list-table::
@@ -116,33 +123,40 @@ continuous integration, both with ideal clocks:
      - Release 1.2
      - ``673de07``
      - ``5584fbe``
+     - ``54ae904``
    * - utilization after placement
      - 66.3%
      - 64.0%
      - 63.5%
+     - 63.4%
    * - cell area after placement
      - 5,031.8 um2
      - 4,852.7 um2
      - 4,815.1 um2
-   * - setup slack, tile (worst path in the merge queue)
-     - +100.3 ps
-     - +114.3 ps (aligner)
-     - +138.2 ps
+     - 4,810.6 um2
+   * - setup slack, tile, and the unit of the worst path
+     - +100.3 ps, merge queue
+     - +114.3 ps, aligner
+     - +138.2 ps, merge queue
+     - +124.6 ps, aligner
    * - setup slack into lane 0's classifier registers and clock gates
      - +151.9 ps
      - +224.1 ps
      - +180.9 ps
+     - +232.9 ps
    * - setup slack into lane 0's tracker registers and clock gates
      - +341.5 ps
      - +326.7 ps
      - +434.7 ps
+     - +380.2 ps
    * - hold slack, tile
      - +19.0 ps
      - +19.1 ps
      - +19.1 ps
+     - +19.1 ps
 
-``make check-floorplan-tile`` passes every item but the utilization (63.5% against 58% +-3). The
-tile misses 61% by 2.5 points, about 190 um2 of cells.
+``make check-floorplan-tile`` passes every item but the utilization (63.4% against 58% +-3). The
+tile misses 61% by 2.4 points, about 185 um2 of cells.
 
 Not tried
 ---------
@@ -173,13 +187,14 @@ Checks
 ------
 
 ``signoff run signoff/ltssm_top.toml --only lock,design,bench`` passed (bench 16 of 16) at
-``d82adb5``, ``0414c2c``, ``053d42d``, ``673de07`` and ``5584fbe``, and ``make fourstate``
+``d82adb5``, ``0414c2c``, ``053d42d``, ``673de07``, ``5584fbe`` and ``54ae904``, and
+``make fourstate``
 passed at ``3665f1f``. The tile's outputs were compared cycle by cycle with release 1.2's tile, built from its RTL
 beside this one in the same bench, in all twelve bench runs at ``d82adb5``, ``053d42d``,
-``673de07`` and ``5584fbe``: every run passed with no mismatching cycle on any of the eleven output ports.
+``673de07``, ``5584fbe`` and ``54ae904``: every run passed with no mismatching cycle on any of the eleven output ports.
 ``make check-changed-logic`` passed with 19 of 19 mutants killed and the three new runs failing on
-release 1.1's RTL. The mutant of the information symbols now picks symbols 13 to 15 of word 3 in
-the classifier, and the patch back to release 1.1's RTL was regenerated by
+release 1.1's RTL. The mutant of the information symbols now picks symbols 13 to 15 of the
+delivered word 3 in the classifier, and the patch back to release 1.1's RTL was regenerated by
 ``make release-1.1-patch``, because the old one no longer applied.
 
 The LFSR has no reset, in this RTL as in release 1.2, and its state maps to release 1.2's only
