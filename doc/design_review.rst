@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work started, by wo
 cases through it. A second review later added the cases C1 to C5, the review of the
 precoding change the cases P1 to P7 and X1 to X3, and the review of the clock structure of
 release 1.1 (shorter tile tree, inverter trunk, early lane input registers) the cases K1 to K6,
-and the review of release 1.2's change (modified sets, the open link width) the cases Y1 to Y6. Each row gives the failing case,
-its severity, the change that was made (or why none was), and the bench run or flow run that
-covers it. Bench runs are named by their ``+test=`` argument (see ``designs/ltssm_top.json``).
+the review of release 1.2's change (modified sets, the open link width) the cases Y1 to Y6, and
+the review of release 1.3's change (the shared pin stamp and newest word time, the other way of
+precoding and the information group in the classifier, the LFSR held as key bits) the cases Z1 to
+Z4. Each row gives the failing case, its severity, the change that was made (or why none was), and
+the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument (see ``designs/ltssm_top.json``).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,58 @@ covers it. Bench runs are named by their ``+test=`` argument (see ``designs/ltss
        clock tree, routed without violations in the same outline. The specification's Sizes
        section gives the figures.
      - runs/release-1.2.rst
+   * - Z1
+     - Every landing of release 1.3 fails continuous integration. ``make check-freeze`` finds 7 of
+       the 27 hashes changed (aligner, field tracker, lane pipeline, tile, merge queue, classifier
+       and builder). The specification still names release 1.2 as the last freeze, and
+       ``signoff/pending`` has no row for the miss.
+     - medium
+     - Open. Once the rows below are settled, the specification names release 1.3's change and its
+       reason (the tile's utilization row in ``signoff/pending``), and
+       ``scripts/freeze_manifest.sh`` writes a new manifest.
+     - ``make check-freeze``
+   * - Z2
+     - The specification gives release 1.3's saving as 2,132 cells and 210 um2 of the synthesized
+       tile. That figure, like the 63.4% in the area run record, comes from the classifier and
+       tracker changes alone (``54ae904``), and the 61.7% in the stamp run record from the stamp
+       changes alone. The shared pin stamp and newest word time are not in the Sizes section, and
+       the merged RTL was neither synthesized nor placed. At ``36c7ca7`` the tile synthesizes to
+       31,366 cells and 4,069.2 um2 with 6,269 flip-flops, which is 458.9 um2 below release 1.2
+       where the two records add up to 514.1 um2. It places at 59.5% (4,513.5 um2 in 7,634.5,
+       setup +106.3 ps at SS and hold +19.2 ps with ideal clocks), and ``make
+       check-floorplan-tile`` then passes every item.
+     - medium
+     - Open. The Sizes section gives the merged tile's figures and both parts of the change, and
+       the run table gets the merged placement. The utilization row in ``signoff/pending`` can
+       close only after the clock tree and routing of this RTL.
+     - ``make synth-tile``, ``make place-tile`` (two threads), ``make check-floorplan-tile``
+   * - Z3
+     - ``make check-tile-lockstep`` starts every register of both tiles at 0, so it shows the two
+       tiles equal from that one start only. The change adds registers without reset
+       (``time_stage1``, ``pin_stamp``, ``window_shifted``, the two held word times,
+       ``information_equal`` and the classifier's information group) and holds the LFSR in
+       another form. The check cannot simply start from random values either, because it compares
+       outputs that carry no meaning in that cycle. ``record_data`` has no reset in either
+       release, and from random starts the lane numbers of EIEOS reports, which have no valid
+       fields, differ from the first lock on.
+     - low
+     - Open. Compare ``record_data`` only with ``record_valid`` and the lane number, PAD flag and
+       EC only with ``tracker_valid`` and ``tracker_fields_valid``, start after the line reset has
+       been seen low, and add runs from random starts. Built that way, the 12 bench runs from
+       three random starts (seeds 11, 23 and 37) show no difference after the first line reset.
+     - ``make check-tile-lockstep`` once changed
+   * - Z4
+     - The Timestamp section keeps the three word times in each aligner with ``ALIGN_OFFSETS`` = 16,
+       and the Sizes section says the parameter may be 16, but ``ltssm_tile`` passes no value and
+       no run builds it. With the lane pipeline's value set to 16 in both releases, 11 of the 12
+       bench runs fail, with the two tiles equal in every cycle. Every first error is at 32 GT/s,
+       where a lane that misses the exit set's header in the untested group locks later with
+       inverted polarity, as on the complemented pattern in the set's tail. In the 32 GT/s round of
+       ``burst`` the lanes report ``LOCK`` with ``POLARITY`` three cycles after the expected stamp,
+       and in ``registers`` sixteen cycles after it. The specification describes such a lock only
+       for a lane that starts searching inside an EIEOS body.
+     - low
+     - Open. Either drop 16 from the Sizes section, since the design uses 32 and the tile cannot
+       select it, or give ``ltssm_tile`` the parameter, keep a 16-offset search from taking the
+       complemented tail of a set it has passed, and add a bench configuration for it.
+     - not covered (both tiles built with 16 offsets beside each other in the bench)
