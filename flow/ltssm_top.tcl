@@ -60,6 +60,12 @@ set cts_args {-distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_lo
 # FF), and a margin of 20 ps drew 10,000 buffers onto 10,500 endpoints, so the top keeps a small
 # margin and the route stage repairs again.
 set hold_margin 5
+# More hold margin for the route stage's repair by path class (ps, on top of hold_margin). On
+# release 1.2's routed top, timed once on its global route and once on its extraction, hold at FF
+# into the lane input registers read up to 14.5 ps worse extracted (13.6 ps at the 1st percentile,
+# tiles 0 and 1, whose early taps routed later against the mean), and at the top's other
+# registers within 20 ps of a miss at most 11.4 ps worse on one endpoint and 3.0 ps on 95% of them.
+set hold_class_margins {*.u_lane_input/*/CLK 10.0}
 # Every lane input needs hold delay against the mean clock arrival, more buffers than the default allows
 set hold_repair_args {-max_buffer_percent 40}
 
@@ -106,5 +112,14 @@ set trunk_early_registers {*.u_lane_input/*}
 set trunk_early_buffer BUFx4_ASAP7_75t_L
 # Farthest register from its leaf buffer before the leaf is split
 set trunk_leaf_reach 50.0
+# Port registers further than this from the mean arrival at the tree stage (ps) get their tap
+# trimmed: the ECO stage's 25 ps less the 5 ps by which the extraction moved the port registers'
+# taps against the tree stage's estimate on release 1.2's routed top
+set trunk_port_window 20.0
+# The trimming weighs each port register's distance from the mean beyond this (ps), as the ECO does
+set trunk_port_aim 15.0
+# Cells that a late tap's stage may take, and the second stage that an early tap may get
+set trunk_trim_late {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set trunk_trim_early {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # Delay of one delay-chain buffer ahead of a clock gate at SS, as the trunk's chain measures it
 set trunk_gate_stage 24.0

@@ -17,7 +17,29 @@ global_route -congestion_report_file $out/reports/route.congestion.rpt -verbose 
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+
+# Give each path class of the top the hold margin that the change from global-route estimates to
+# extraction needs, as more hold uncertainty at its registers' clock pins. A pin's uncertainty
+# replaces its clock's, so setup is set again as it stands, and both go back after the repair.
+if {[info exists hold_class_margins]} {
+  set handle [open constraints/$design.sdc]
+  set sdc_text [read $handle]
+  close $handle
+  regexp {set_clock_uncertainty -setup ([0-9.]+)} $sdc_text -> setup_uncertainty
+  regexp {set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> hold_uncertainty
+  foreach {pattern margin} $hold_class_margins {
+    set pins [get_pins $pattern]
+    set_clock_uncertainty -setup $setup_uncertainty $pins
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] $pins
+    puts [format "Hold margin %.1f ps more at %d clock pins (%s)" $margin [llength $pins] $pattern]
+  }
+}
 repair_hold -hold_margin $hold_margin
+if {[info exists hold_class_margins]} {
+  foreach {pattern margin} $hold_class_margins {
+    set_clock_uncertainty -hold $hold_uncertainty [get_pins $pattern]
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

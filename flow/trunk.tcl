@@ -617,6 +617,8 @@ proc trunk::after_tree {} {
     estimate_parasitics -placement
     annotate
   }
+  trim_taps $balance
+
   # The early registers against the mean
   set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $trunk_clock]
   foreach corner $corners {
@@ -745,4 +747,254 @@ proc trunk::balance_gates {clock} {
   puts [exec cat $out/reports/cts.gates.txt]
   estimate_parasitics -placement
   annotate
+}
+
+# Registers on the clock's port paths: those that the data inputs reach and those that reach the
+# outputs through logic alone, clock, scan and reset ports aside. Database names of their clock pins.
+proc trunk::port_registers {} {
+  set block [ord::get_db_block]
+  set skip {^(scan_en|test_mode|scan_in\[|scan_out\[|.*rst_n$)}
+  set found {}
+
+  # Walk forward from the data inputs to the first register
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [regexp $skip [$bterm getName]]} continue
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found "[$inst getName]/CLK" 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+
+  # Walk back from the data outputs to the last register
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [regexp $skip [$bterm getName]]} continue
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set found "[$inst getName]/CLK" 1
+      continue
+    }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
+        lappend queue [$in getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Where the port registers lie against the mean arrival on the current estimate: the farthest
+# (ps, at the worse corner), the sum of squares of every distance beyond trunk_port_aim, and the
+# farthest port register of each tap with its sign
+proc trunk::port_state {registers register_tap} {
+  global trunk_clock trunk_port_aim corners
+  worst_slack -max
+  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $trunk_clock]
+  set times {}
+  dict for {pin values} $all {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    dict set times "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $values
+  }
+  set far 0.0
+  set sum 0.0
+  set taps {}
+  foreach corner $corners {
+    set mean [mean_clock_arrival $trunk_clock $corner]
+    foreach register $registers {
+      if {![dict exists $times $register]} continue
+      set offset [expr {[dict get $times $register $corner] * 1e12 - $mean}]
+      set distance [expr {abs($offset)}]
+      set far [expr {max($far, $distance)}]
+      if {$distance > $trunk_port_aim} {
+        set sum [expr {$sum + ($distance - $trunk_port_aim) ** 2}]
+      }
+      set tap [dict get $register_tap $register]
+      if {![dict exists $taps $tap] || $distance > abs([dict get $taps $tap])} {
+        dict set taps $tap $offset
+      }
+    }
+  }
+  return [dict create far $far sum $sum taps $taps]
+}
+
+# The tap buffer that a clock net hangs from, up through buffers and clock gates; "" if none
+proc trunk::clock_tap {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clk_trunk_(tap|early)[0-9]+$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return ""
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Trim single taps before routing, so that the port registers route inside the ECO stage's window.
+# The balance delays every tap alike, and on release 1.2's tree stage the output queue's tap left
+# its port registers up to 37.5 ps after the mean at SS and the early tap of tile 5 up to 28.2 ps
+# before it; the ECO stage then retimed those taps after routing, a whole-die route a round. Each
+# tap whose port registers reach beyond trunk_port_window tries its stage in faster cells and
+# without it when late, and a second stage when early, and keeps the trial that most lowers the
+# squared distances beyond trunk_port_aim, by a tenth at least, without moving the farthest out.
+proc trunk::trim_taps {report} {
+  variable made
+  global trunk_port_window trunk_trim_late trunk_trim_early
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  set register_tap {}
+  foreach register $registers {
+    set inst [$block findInst [string range $register 0 end-4]]
+    set tap ""
+    if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      set tap [clock_tap [[$inst findITerm CLK] getNet]]
+    }
+    dict set register_tap $register $tap
+  }
+  set state [port_state $registers $register_tap]
+  puts $report [format "trim: %d port registers, farthest %.1f ps from the mean, squares beyond the aim %.0f" \
+    [llength $registers] [dict get $state far] [dict get $state sum]]
+
+  # Visit the taps from the farthest port register inwards
+  set order [lsort -real -decreasing -index 1 [lmap {tap offset} [dict get $state taps] {list $tap [expr {abs($offset)}]}]]
+  foreach entry $order {
+    lassign $entry tap distance
+    if {$tap eq "" || $distance <= $trunk_port_window} continue
+    set offset [dict get $state taps $tap]
+    set tap_inst [$block findInst $tap]
+    set tap_input [$tap_inst findITerm A]
+    set stage [[[$tap_input getNet] getFirstOutput] getInst]
+    if {![regexp {^clk_(tap|early)_delay} [$stage getName]]} {
+      set stage ""
+    }
+    set trials {}
+    if {$offset > 0 && $stage ne ""} {
+      foreach master $trunk_trim_late {
+        lappend trials [list swap $master]
+      }
+      lappend trials remove
+    } elseif {$offset < 0} {
+      foreach master $trunk_trim_early {
+        lappend trials [list add $master]
+      }
+    }
+    set best ""
+    set best_state $state
+    foreach trial $trials {
+      set undo [trim_edit $tap_inst $stage $trial]
+      estimate_parasitics -placement
+      annotate
+      set trial_state [port_state $registers $register_tap]
+      puts $report [format "trim %s %s: farthest %.1f ps, squares %.0f" $tap $trial [dict get $trial_state far] [dict get $trial_state sum]]
+      if {[dict get $trial_state sum] < 0.9 * [dict get $best_state sum] && [dict get $trial_state far] <= [dict get $state far] + 0.1} {
+        set best $trial
+        set best_state $trial_state
+      }
+      trim_edit $tap_inst $stage $undo
+    }
+    if {$best eq ""} {
+      puts $report "trim $tap: kept as it is"
+      continue
+    }
+    trim_edit $tap_inst $stage $best
+    if {$best eq "remove"} {
+      set net [[$stage findITerm Y] getNet]
+      set made [lsearch -all -inline -not -exact $made $stage]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    annotate
+    set state [port_state $registers $register_tap]
+    puts $report [format "trim %s: kept %s, farthest %.1f ps, squares %.0f" $tap $best [dict get $state far] [dict get $state sum]]
+  }
+}
+
+# One edit of a tap's stage and what undoes it: swap MASTER, remove (the tap joins the stage's
+# input net), restore (the tap goes back behind the stage), add MASTER (a stage ahead of the tap)
+# and drop (that stage taken out again)
+proc trunk::trim_edit {tap stage edit} {
+  variable made
+  set input [$tap findITerm A]
+  switch -- [lindex $edit 0] {
+    swap {
+      set old [[$stage getMaster] getName]
+      $stage swapMaster [[ord::get_db] findMaster [lindex $edit 1]]
+      return [list swap $old]
+    }
+    remove {
+      set net [[$stage findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      return restore
+    }
+    restore {
+      $input disconnect
+      $input connect [[$stage findITerm Y] getNet]
+      return remove
+    }
+    add {
+      set name "clk_tap_delay_trim_[$tap getName]"
+      lassign [delay_stage [$input getNet] [list $input] [lindex $edit 1] $name] net term
+      return [list drop $name]
+    }
+    drop {
+      set inst [[ord::get_db_block] findInst [lindex $edit 1]]
+      set net [[$inst findITerm Y] getNet]
+      set feed [[$inst findITerm A] getNet]
+      $input disconnect
+      $input connect $feed
+      set made [lsearch -all -inline -not -exact $made $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return ""
+    }
+  }
 }
