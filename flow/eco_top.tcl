@@ -15,6 +15,7 @@ source $kit_dir/setRC.tcl
 set block [ord::get_db_block]
 file mkdir $out/eco
 source flow/patch.tcl
+source flow/trunk.tcl
 
 # Settings of this stage
 set eco_clock line_clk
@@ -35,8 +36,9 @@ set eco_tap_aim 15.0
 # cluster, and 63 registers more on one leaf broke the clock slew limit (191 ps at TT)
 set eco_leaf_room 4
 # Hold uncertainty added at the tiles' clock pins (ps): the views' optimism at FF into the tiles,
-# 12.4 to 14.7 ps on the worst boundary paths of release 1.1's shorter tile tree
-set eco_tile_hold_margin 15.0
+# measured on the final databases by make views-optimism, 17.5 ps on release 1.2's, with 2.5 ps kept
+# for the change that the ECO's own repairs make to those paths
+set eco_tile_hold_margin 20.0
 
 # The clock uncertainty of the constraints, which the tiles' clock pins get with the margin on hold.
 # A pin's uncertainty replaces its clock's, so setup is set again as it stands.
@@ -130,77 +132,9 @@ proc mean_arrivals {} {
   return $means
 }
 
-# Registers on the clock's port paths: those that the data inputs reach and those that reach the
-# outputs through logic alone, clock, scan and reset ports aside. Database names of their clock pins.
-proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL"}]
-}
+# Registers on the clock's port paths (flow/trunk.tcl), those with a clock arrival
 proc port_registers {times} {
-  global block
-  set skip {^(scan_en|test_mode|scan_in\[|scan_out\[|.*rst_n$)}
-  set found {}
-  # Forward from the data inputs to the first register
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [regexp $skip [$bterm getName]]} continue
-    lappend queue $net
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      if {[is_register $inst]} {
-        dict set found "[$inst getName]/CLK" 1
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  # Back from the data outputs to the last register
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [regexp $skip [$bterm getName]]} continue
-    lappend queue $net
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[is_register $inst]} {
-      dict set found "[$inst getName]/CLK" 1
-      continue
-    }
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
-        lappend queue [$in getNet]
-      }
-    }
-  }
-  set registers {}
-  foreach name [dict keys $found] {
-    if {[dict exists $times $name]} {
-      lappend registers $name
-    }
-  }
-  return $registers
+  return [lmap name [trunk::port_registers] {expr {[dict exists $times $name] ? $name : [continue]}}]
 }
 
 # The port registers' spread around the mean at each corner; returns the largest
