@@ -441,10 +441,19 @@ trunk and differ only below it. The stage runs in this order:
    with the mean arrival at the top's registers. A ``BUFx4`` delay stage goes ahead of every tap, or
    ahead of every tile pin, while the stage brings the corner farther from balance nearer to it by
    more than 2 ps. Each stage's delay at each corner is measured after it is added.
+6. Single taps are trimmed for their port registers (``trunk::trim_taps``). A tap whose port
+   registers lie more than 20 ps from the mean arrival at some corner (``trunk_port_window``) tries
+   its delay stage as an SLVT ``BUFx6f`` or ``BUFx12f`` and without it when it is late, and a
+   second stage (``BUFx2`` or ``BUFx4``) when it is early. The trial kept is the one that most
+   lowers the squared distances beyond 15 ps, as in the ECO stage, without moving the farthest port
+   register further out. The window is the ECO stage's 25 ps less the 5 ps by which the extraction
+   of release 1.2's routed top moved those taps against this estimate, so that the routed top
+   needs no retiming of taps (runs/top-closing-loop.rst).
 
 Then the leaves that reach more than 50 um are split as before timing repair (``trunk::split_leaves``),
 and the tree is written as ``4_cts_tree.odb``. ``reports/cts.trunk.txt`` gives each balance round
-and the lane input registers' place against the mean, ``reports/cts.gates.txt`` the gate chains.
+the trim's trials and the lane input registers' place against the mean, ``reports/cts.gates.txt``
+the gate chains.
 
 Trunk layer and cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -670,7 +679,10 @@ The tile routes on M2 to M6 and the top on M2 to M7. The tile's clock nets go fr
 top's clock nets between buffers on M6 and M7, with the global router weighing each net's
 resistance (Clock structure). Global routing
 reduces every layer's capacity by 25%, and the fast-corner hold repair after global routing keeps
-the same margin as after the tree. Filler and decap cells of each Vt in use fill the rows before
+the same margin as after the tree. At the top the lane input registers get 10 ps more
+(``hold_class_margins``), as hold uncertainty at their clock pins during that repair, because
+their hold read up to 14.5 ps worse on release 1.2's extraction than on its global route, where
+the top's other registers near a miss read 3.0 ps worse on 95% of them (runs/top-closing-loop.rst). Filler and decap cells of each Vt in use fill the rows before
 detailed routing, because the detailed placer needs fillers of the same implant next to each
 cell. The first routed tile had no global overflow and no router violation after seven
 iterations. Almost every wire is on M2 to M4, which leaves M5 and M6 to the straps and the pin
@@ -800,13 +812,15 @@ shows:
   against the specification's 30 ps, while another held one register of tile 0 29.8 ps before
   it. Without the bound, release 1.2's first top moved 165 registers, 63 of them onto one
   ``BUFx12f`` leaf, whose clock slew then read 191 ps at TT against sign-off's 60 ps.
-- The tiles' clock pins get 15 ps more hold uncertainty than the constraints give (23 ps for 8),
+- The tiles' clock pins get 20 ps more hold uncertainty than the constraints give (28 ps for 8),
   and their setup uncertainty as it stands, since a pin's uncertainty replaces its clock's. Hold
   at a tile's input reads easier through the views than in flat timing at FF: about 10 ps on
   release 1.0's first top (runs/top-flat-views.rst), where 10 ps of extra uncertainty read -4.0 ps
   on the path where flat timing had read -4.2 ps, and 12.4 to 14.7 ps with release 1.1's shorter
-  tile tree (runs/release-1.1.rst, The views' optimism). From release 1.2 the allowance is 15 ps,
-  the largest of those figures rounded up.
+  tile tree (runs/release-1.1.rst, The views' optimism). Release 1.2 used 15 ps, and
+  ``make views-optimism`` then measured 17.5 ps on its final databases. The allowance is now
+  20 ps, that measurement with 2.5 ps kept for the ECO's own repairs, and the same check measures
+  it again on every final database.
 
 ``make views-optimism`` measures both allowances on the final databases at FF. It runs after
 ``make flat-timing`` and reads its merged extraction. The 40 worst hold paths into the tiles and
