@@ -83,3 +83,4 @@ release-1.2-closing,both,signoff,51.7,,4.9,,0,5355.6,closing run: make signoff S
 release-1.2-release-tile,ltssm_tile,signoff,30.1,,8.7,,0,5352.3,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_tile (28 passed; record 23 of 23)
 release-1.2-release-top,ltssm_top,signoff,51.7,,4.9,,0,5355.6,on the closing run's build: signoff run --release -j 3: SIGNOFF PASS ltssm_top (30 passed; record 25 of 25) in about 2 h 19 min
 ci-clean-clone-999ccb4,both,ci,,,,,,,clean clone of 999ccb4 with an empty HOME on an otherwise idle machine with the default jobs: 13 passed and 1 open (floorplan utilization) in 839 s
+top-closing-loop,ltssm_top,cts,54.8,0.0,4.5,,,5216.1,tree stage trims single taps: farthest port register 15.8 ps from the mean on the estimate against 37.9; route stage with 10 ps more hold margin at the lane inputs not finished when recorded
