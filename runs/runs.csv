@@ -92,3 +92,4 @@ tile-clock-structure,ltssm_tile,cts,12.7,0.0,6.2,,,5370.4,tree stage on release 
 tile-lockstep,ltssm_tile,rtl,,,,,,,make check-tile-lockstep on release 1.2 RTL with 3 threads: PASS on 12 of 12 bench runs (759272 tile cycles with 11 outputs equal to release 1.2 tile) in 308 s (build 298 s); LOCKSTEP_MUTATION=1 (record stamp bit 0 inverted) fails 11 of 12 runs
 tile-area-1.3,ltssm_tile,synth,,,,,,4317.9,RTL 54ae904: information group from the delivered word; lane 0 tracker 1210 cells and classifier 1027; tile 32907 cells
 tile-area-1.3,ltssm_tile,place,124.6,0.0,19.1,,,4810.6,RTL 54ae904 in the frozen outline: 32599 cells; 63.4% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
+top-closing-loop,ltssm_top,cts,54.8,0.0,4.5,,,5216.1,tree stage trims single taps: farthest port register 15.8 ps from the mean on the estimate against 37.9; route stage with 10 ps more hold margin at the lane inputs not finished when recorded
