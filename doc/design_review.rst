@@ -327,9 +327,8 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        and builder). The specification still names release 1.2 as the last freeze, and
        ``signoff/pending`` has no row for the miss.
      - medium
-     - Open. Once the rows below are settled, the specification names release 1.3's change and its
-       reason (the tile's utilization row in ``signoff/pending``), and
-       ``scripts/freeze_manifest.sh`` writes a new manifest.
+     - Fixed. The RTL is frozen again on release 1.3's change, whose reason was the floorplan
+       check's utilization item, with a manifest written by ``scripts/freeze_manifest.sh``.
      - ``make check-freeze``
    * - Z2
      - The specification gives release 1.3's saving as 2,132 cells and 210 um2 of the synthesized
@@ -342,10 +341,10 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        setup +106.3 ps at SS and hold +19.2 ps with ideal clocks), and ``make
        check-floorplan-tile`` then passes every item.
      - medium
-     - Open. The Sizes section gives the merged tile's figures and both parts of the change, and
-       the run table gets the merged placement. The utilization row in ``signoff/pending`` can
-       close only after the clock tree and routing of this RTL.
-     - ``make synth-tile``, ``make place-tile`` (two threads), ``make check-floorplan-tile``
+     - Fixed. The Sizes section gives the merged tile's figures and both parts of the change, and
+       runs/release-1.3.rst the merged tile by unit before and after placement, its clock tree and
+       routing.
+     - ``make unit-table``, ``make check-floorplan-tile``
    * - Z3
      - ``make check-tile-lockstep`` starts every register of both tiles at 0, so it shows the two
        tiles equal from that one start only. The change adds registers without reset
@@ -372,7 +371,7 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        and in ``registers`` sixteen cycles after it. The specification describes such a lock only
        for a lane that starts searching inside an EIEOS body.
      - low
-     - Open. Either drop 16 from the Sizes section, since the design uses 32 and the tile cannot
-       select it, or give ``ltssm_tile`` the parameter, keep a 16-offset search from taking the
-       complemented tail of a set it has passed, and add a bench configuration for it.
+     - The Sizes section now says that only 32 offsets are supported. The 16-offset code stays in
+       the aligner unbuilt and unfixed, since no configuration selects it; open in
+       ``signoff/pending``.
      - not covered (both tiles built with 16 offsets beside each other in the bench)

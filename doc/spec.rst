@@ -716,7 +716,12 @@ mapped for the least delay (2,490 more in the tile), and the flow now maps for 6
 which gives the tile 33,053 cells and 4,130 um2 with precoding. Release 1.2's modified sets and
 fifth merge slot per lane take it to 35,039 cells (809 more flip-flops in a generic synthesis),
 and the tile then stands at 70.4% utilization after its clock tree in the outline frozen at 58%
-(63.9% routed in release 1.1). Release 1.3 checks the other way of precoding in the classifier,
-keeps the alternate-protocol information group there, and holds the descrambler's LFSR as its next
-23 key bits without masks by word index, which takes 2,132 cells and 210 um2 out of the
-synthesized tile with the same function. The runs record the count of each unit.
+(63.9% routed in release 1.1). Release 1.3 keeps the function and takes the tile to 31,366 cells,
+4,064 um2 and 6,269 flip-flops (59.5% after placement in the frozen outline). One pin-stamp and
+one arrival-time register at tile level serve the four lanes, the event slot takes its stamp from
+the builder's set-stamp register or the pin stamp, and the aligner's older word times follow its
+window a cycle late. The classifier checks the other way of precoding and keeps the
+alternate-protocol information group, and the descrambler's LFSR is held as its next 23 key bits
+without masks by word index. The runs record the count of each unit. The 16-offset aligner is
+not built by any configuration of the tile, and with 16 offsets the bench fails at 32 GT/s in
+release 1.2 as in 1.3 (design review, row Z4), so only 32 offsets are supported.
