@@ -93,3 +93,5 @@ tile-lockstep,ltssm_tile,rtl,,,,,,,make check-tile-lockstep on release 1.2 RTL w
 tile-area-1.3,ltssm_tile,synth,,,,,,4317.9,RTL 54ae904: information group from the delivered word; lane 0 tracker 1210 cells and classifier 1027; tile 32907 cells
 tile-area-1.3,ltssm_tile,place,124.6,0.0,19.1,,,4810.6,RTL 54ae904 in the frozen outline: 32599 cells; 63.4% utilization (66.3% in release 1.2); SLVT 0.0%; ideal clocks
 top-closing-loop,ltssm_top,cts,54.8,0.0,4.5,,,5216.1,tree stage trims single taps: farthest port register 15.8 ps from the mean on the estimate against 37.9; route stage with 10 ps more hold margin at the lane inputs not finished when recorded
+release-1.3-unit-table,ltssm_tile,place,,,,,,4513.5,RTL 36c7ca7 (equal to the frozen 90bf323): make unit-table and make check-floorplan-tile: 31366 cells and 4064.2 um2 synthesized with 6269 flops; 59.5% placed in the frozen outline (66.3% in release 1.2); every floorplan item passes
+release-1.3-function,ltssm_tile,rtl,,,,,,,RTL 36c7ca7: make check-tile-lockstep PASS (12 of 12 bench runs with every tile equal to release 1.2's in every cycle); make check-changed-logic PASS (19 of 19); bench 16 of 16

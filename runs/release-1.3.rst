@@ -1,0 +1,160 @@
+Release 1.3 build: the tile back in its outline, a shorter tile tree, the top's loop before routing
+===================================================================================================
+
+Release 1.2 (``9b9bc55``) placed the tile at 66.3% in the outline frozen at 58%, its clock
+arrived 172.6 ps after the tile's clock pin at SS, and ``make signoff`` took 5 h 45 min, 4 h 8 min
+of it in the top's route stage and five whole-die repair and ECO rounds. Release 1.3 takes area
+out of the tile with every tile output unchanged in every cycle, builds the tile's tree on one
+upper tree over the clock gates and the ungated registers, and moves the top's tap trimming and
+the lane inputs' hold margin ahead of routing. This record covers the work up to commit
+``90bf323`` (RTL frozen) and the flow merged after it. Release 1.3 is not built or signed off at
+either level yet (section What was not run).
+
+The tile by unit
+----------------
+
+``make unit-table`` reads the synthesis statistics and the placed database. Per lane for the lane
+units, the merge queue and the tile's own level whole; placed area includes the scan twins' extra
+area and the clock gates:
+
+.. code-block:: text
+
+   release 1.2 (9b9bc55, make unit-table on the closing run's build)
+   unit         lanes     cells   area um2   flops     placed  placed um2  of it ICG of it scan
+   aligner          4      2883      340.1     427       2741       360.7        0.6     31.1
+   classifier       4       937      121.8     215        925       136.4        1.4     15.7
+   tracker          4      1754      216.3     198       1710       227.1        1.1     14.4
+   builder          4       791      110.3     220        778       125.5        0.3     16.0
+   lane             4       169       20.5      42        170        22.6        0.0      3.1
+   merge_queue      1      8703     1260.0    2502       8537      1432.7       11.6    182.4
+   tile             1       201       31.5      87        903       109.9        0.0      6.3
+   tile total             35039     4527.7    6997                 5031.8       24.9    510.1
+   Core 7634.5 um2, cells 5031.8 um2 and taps 30.2 um2: 66.3% utilization
+
+   release 1.3 (36c7ca7, RTL equal to 90bf323)
+   aligner          4      2752      318.0     364       2626       335.2        0.8     26.5
+   classifier       4      1013      134.7     217        991       147.3        1.4     15.8
+   tracker          4      1205      158.3     172       1165       167.2        1.1     12.5
+   builder          4       222       34.4      93        219        40.8        0.0      6.8
+   lane             4       169       20.5      42        167        22.4        0.0      3.1
+   merge_queue      1      9231     1300.0    2502       9075      1478.9       11.6    182.4
+   tile             1       688      100.8     215       1343       182.9        0.0     15.7
+   tile total             31366     4064.2    6269                 4513.5       24.9    457.0
+   Core 7634.5 um2, cells 4513.5 um2 and taps 30.2 um2: 59.5% utilization
+
+The placed tile fell by 518 um2, from 66.3% to 59.5% in the frozen outline, and ``make
+check-floorplan-tile`` passes every item on it. About 3,400 of release 1.2's 6,997 flops held
+64-bit times, and the field tracker carried the precoding check that the run record Transmitter
+precoding at 32 GT/s (section Cost) named for the next rebuild.
+
+Changes, estimated before and measured after
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Measured (synthesized tile)
+     - Record
+   * - One pin-stamp register at tile level for the four builders
+     - 192 flops, about 100 um2
+     - 122.4 um2, 191 flops
+     - runs/tile-stamp-pipeline.rst
+   * - Event slot's stamp selected from the builder's set stamp or the pin stamp
+     - 188 flops and a gate a lane, about 63 um2
+     - 97.4 um2, 187 flops
+     - runs/tile-stamp-pipeline.rst
+   * - Aligner's newest word time from a shared register, older times a cycle late
+     - 252 flops, about 83 um2
+     - 84.1 um2, 254 flops
+     - runs/tile-stamp-pipeline.rst
+   * - Other way of precoding checked in the classifier
+     - about 390 cells and 35 um2 a lane
+     - 285 cells and 25.1 um2 a lane
+     - runs/tile-area-1.3.rst
+   * - Symbols 12 to 14 held only in the classifier
+     - 7.7 um2 a lane
+     - 12.4 um2 a lane
+     - runs/tile-area-1.3.rst
+   * - LFSR held as its next 23 key bits, key and decode without masks by word index, one bit a
+       way for symbols 10 and 11, information group from the delivered word
+     - up to 20 um2 a lane
+     - 5.3, 0.9, 8.8 (mean) and 1.3 um2 a lane
+     - runs/tile-area-1.3.rst
+
+The parts were measured on their own branches, and their sum (514 um2) is more than the merged
+RTL's 464 um2, since ABC's mapping of untouched units moves by several um2 from run to run.
+
+Not built, and why:
+
+- Stamps as offsets from the counter would save the most, since half the flops hold times, but
+  they are exact only while ``timestamp`` counts every cycle, and the tile's ports do not
+  promise that.
+- The four set-code slots of a lane cannot share one stamp: a later set can change another group
+  while a slot keeps its first stamp with ``record_ready`` low. A slot's payload is no copy of the
+  tracker's group registers, since the lane enable or the event filter can block an arrival while
+  the group and the match count move on. The skid register cannot go, since slots would then free
+  in other cycles.
+- ``start_stamp``, ``set_stamp`` and ``build_set_stamp`` are all needed at 8b/10b, where a TS1 can
+  end a cycle before a one-word EIOS while a COM starts the next set.
+- Storing flops that drive a unit's outputs inverted would save about 109 um2 of inverters (2,484
+  in the tile), but it is a change of the synthesis flow for every unit, and the tile met the
+  floorplan band without it.
+- Synthesis mapping and the scan and hold cells were left as they are, since no report pointed at
+  them.
+
+Function
+--------
+
+On the merged RTL (``36c7ca7``, equal to the frozen ``90bf323``):
+
+.. code-block:: text
+
+   make check-tile-lockstep
+   check_tile_lockstep: PASS (12 of 12 bench runs pass with every tile equal to release 1.2's in every cycle)
+   make check-changed-logic
+   check_changed_logic: PASS (19 of 19 mutants killed, 3 of 3 new runs fail on release 1.1)
+   signoff run signoff/ltssm_top.toml --only lock,design,bench
+   PASS  bench        16 of 16 items passed, 87 s
+
+``make check-tile-lockstep`` is new in this release (runs/tile-lockstep.rst). It binds a checker
+into every ``ltssm_tile`` of the top that runs release 1.2's tile, renamed, on the same inputs and
+compares every output port at every cycle on all twelve bench runs. It was seen to fail with one
+bit of the merge queue's stamp inverted (11 of 12 runs). It runs in ``make signoff`` and in
+continuous integration beside the changed-logic mutants. Its weakness is review row Z3: it starts
+both tiles from all-zero registers. The review of this change (doc/design_review.rst, rows Z1 to
+Z4) found no fault in the RTL; a single-tile comparison from random starts with qualified outputs,
+built for the review and not kept, showed no difference over five runs of a million cycles.
+
+Tile clock tree
+---------------
+
+The tree builder had balanced 1,735 ungated registers against 5,262 behind 90 clock gates with
+delay buffers (40.4 ps of the 1.2 census mean). The tile's tree is now one upper tree over the
+clock gates and six roots of ungated registers, one per lane, the merge queue and the tile's own
+level, with a correction of single branches after it (runs/tile-clock-structure.rst). On release
+1.2's placement the tree stage's mean at SS fell from 176.6 to 157.9 ps, about 154 ps in the views
+at release 1.2's ratio, with 1,260 hold buffers against 1,001.
+
+Top's closing loop
+------------------
+
+The top's extra rounds had two causes, measured on release 1.2's routed top by
+``scripts/tap_offsets.tcl`` (runs/top-closing-loop.rst): single taps of the trunk lay outside the
+ECO stage's window before routing (the output queue's tap 37.5 ps late at SS), and hold into the
+western lane input registers lost up to 14.5 ps from the global route to the extraction. The tree
+stage now trims single taps to 20 ps, the route stage repairs the lane input registers' hold with
+10 ps more margin, and the ECO stage's hold allowance at the tiles' clock pins is 20 ps (17.5 ps
+measured on release 1.2's final databases, and 2.5 ps). On release 1.2's top the trim took the
+farthest port register from 37.9 to 15.8 ps at the tree stage. That top's route stage was
+stopped before it ended, so no routed figure of this flow exists.
+
+What was not run
+----------------
+
+- The top was not built with release 1.3's tile or flow past its tree stage, so the top's
+  figures, its repair and ECO rounds, the views' optimism, flat timing and the 5 hour target are
+  not measured. Release 1.3's record build and closing run are still to come.
+- Neither level was signed off on release 1.3; ``runs/signoff.csv`` holds release 1.2's rows.
+- The 16-offset aligner (review row Z4) and random starts in the lockstep check (Z3) are open.

@@ -9,15 +9,17 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top of release 1.2 (closing run of 9b9bc55), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.2 is signed off at commit `9b9bc55`.** It classifies modified training sets
-as the base specification lays them out, reports their fields in `LANE_ALT` and the new
-`LANE_ALT_INFO`, and keeps the link width open after a line reset until every lane is numbered
-(review rows X1 to X3). One `make signoff SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55`,
-whose `runs/signoff.csv` holds both rows recorded from the earlier record build, said SIGNOFF
-PASS at both levels with the record compared, and `signoff run --release` passed at both levels
-on that build (runs/release-1.2.rst, Closing run). Every own check of that command passed except
-the rows listed in `signoff/pending` (Open items); among them, the command took 5 h 45 min against
-the 5 hours aimed at.
+**Status: release 1.2 is signed off at commit `9b9bc55`; release 1.3 is in progress and not
+signed off.** Release 1.2 classifies modified training sets as the base specification lays them
+out, reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`, and keeps the link width open
+after a line reset until every lane is numbered (review rows X1 to X3). One `make signoff
+SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55` said SIGNOFF PASS at both levels with the
+record compared, and `signoff run --release` passed at both levels on that build
+(runs/release-1.2.rst, Closing run). Release 1.3 so far takes the tile from 66.3% to 59.5% after
+placement in its frozen outline with every tile output equal to release 1.2's in every cycle,
+builds a shorter tile tree and moves the top's tap trimming ahead of routing
+(runs/release-1.3.rst). Its figures below come from commits `36c7ca7` to `90bf323`; neither level
+has been built to GDS or signed off with them.
 
 ## Releases
 
@@ -26,9 +28,11 @@ the 5 hours aimed at.
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 | 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
+| 1.3 | in progress (RTL frozen at `90bf323`) | the tile back inside its 58% outline (59.5% against 66.3%) with its function unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min (runs/release-1.3.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
-lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`:
+lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. Release
+1.3 has no release commit yet; `main` builds its work in progress the same way.
 
 ```
 git worktree add ../coquimbo-1.2 9b9bc55
@@ -48,6 +52,27 @@ at `9b9bc55` gave SIGNOFF PASS at both levels, with the same figures as the reco
 5 h 45 min (runs/release-1.2.rst, Closing run). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
 testbench and model, which this release changed. The RTL is frozen again on release 1.2's change
 (`make check-freeze`).
+
+### Release 1.3 so far, changes from release 1.2
+
+- Tile RTL, unfrozen for the floorplan check's utilization item and frozen again at `90bf323`:
+  one pin-stamp and one arrival-time register at tile level serve the four lanes; the event
+  slot takes its stamp from the builder's set-stamp register or the pin stamp; the aligner's older
+  word times follow its window a cycle late; the classifier checks the other way of precoding and
+  holds the information group; the descrambler's LFSR is held as its next 23 key bits. The tile
+  synthesizes to 31,366 cells, 4,064 um2 and 6,269 flops (35,039, 4,528 um2 and 6,997 in 1.2) and
+  places at 59.5% (`make unit-table`). Ports, pin order and every output in every cycle are
+  unchanged: `make check-tile-lockstep` runs release 1.2's tile beside every tile of the top on
+  all bench runs and compares each output each cycle.
+- Tile clock tree: the clock gates and one root per group of ungated registers are the sinks of
+  one upper tree (`flow/clock_groups.tcl`), with single branches corrected to 15 ps of the mean,
+  so the builder adds no balancing delay buffers (runs/tile-clock-structure.rst).
+- Top flow: the tree stage trims single trunk taps whose port registers lie more than 20 ps from
+  the mean, the route stage repairs the lane input registers' hold with 10 ps more margin, and
+  the ECO stage's hold allowance at the tiles' clock pins is 20 ps, from release 1.2's measured
+  17.5 ps (runs/top-closing-loop.rst). None of this is yet measured on a routed top.
+- Target table: power below release 1.2's, changes reported against release 1.2 with the routed
+  utilization. `make unit-table` and `make unit-picture` give the tile by unit.
 
 ### Release 1.2, changes from release 1.1
 
@@ -106,34 +131,34 @@ Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7
 off at both levels. Release 1.2's are those of its closing run at `9b9bc55` (runs/release-1.2.rst,
 Closing run), which rebuilt the record build's figures exactly (the tile of `60ecacc` and the top
 with the ECO stage of `e178644`, section Sign-off of the second build); release 1.0's are in the
-records that the release 1.1 column names.
+records that the release 1.1 column names. The release 1.3 column gives what is measured so far on its frozen RTL (runs/release-1.3.rst).
 
-| Target | Specification | Release 1.1 | Release 1.2 | Source |
-|---|---|---|---|---|
-| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | runs/release-1.2.rst |
-| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | runs/release-1.2.rst, Sign-off of the second build |
-| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | bench run `workload` |
-| Records lost | 0 | 0 | 0 | bench run `workload` |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | bench run `relock` |
-| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | bench, all runs |
-| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | `make check-timestamp` |
-| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | bench runs `modified`, `cxl`; `make check-changed-logic` |
-| Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | bench run `width_reset`; doc/design_review.rst |
-| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | runs/release-1.2.rst, Tile |
-| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | runs/release-1.2.rst, Sign-off of the second build |
-| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | runs/release-1.2.rst |
-| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | runs/release-1.2.rst |
-| Power at the peak window | below release 1.0's (tile 13.57 mW, top 131.93 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | runs/release-1.2.rst |
-| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | runs/release-1.2.rst, Closing run |
-| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | runs/release-1.2.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | runs/release-1.2.rst |
-| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | `signoff/pending` |
-| Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | the tile's clock-tree stage |
-| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | sign-off's coverage check; runs/release-1.2.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | sign-off's mutant check; runs/release-1.2.rst |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | runs/release-1.2.rst |
-| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | runs/release-1.2.rst |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 so far | Source |
+|---|---|---|---|---|---|
+| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | not routed yet | runs/release-1.2.rst |
+| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | not built | runs/release-1.2.rst, Sign-off of the second build |
+| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 (bench, RTL of `90bf323`) | bench run `workload` |
+| Records lost | 0 | 0 | 0 | 0 | bench run `workload` |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 243 ns | bench run `relock` |
+| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's | bench, all runs |
+| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | top RTL unchanged | `make check-timestamp` |
+| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2 (19 of 19 mutants killed) | bench runs `modified`, `cxl`; `make check-changed-logic` |
+| Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | as 1.2; rows Y1 to Y3 open | bench run `width_reset`; doc/design_review.rst |
+| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | about 154 ps estimated from the tree stage on 1.2's placement (runs/tile-clock-structure.rst) | runs/release-1.2.rst, Tile |
+| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | not built | runs/release-1.2.rst, Sign-off of the second build |
+| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | not built | runs/release-1.2.rst |
+| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,260 at the tree stage on 1.2's placement | runs/release-1.2.rst |
+| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | not measured (target: below release 1.2's) | runs/release-1.2.rst |
+| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run | runs/release-1.2.rst, Closing run |
+| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 31,366 synthesized, 4,064 um2 (`make unit-table`) | runs/release-1.2.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | top RTL unchanged | runs/release-1.2.rst |
+| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | **59.5% placed**, same outline; `make check-floorplan-tile` passes | `signoff/pending` |
+| Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | same floorplan | `make check-floorplan-top` |
+| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% placed | the tile's clock-tree stage |
+| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | not measured | sign-off's coverage check; runs/release-1.2.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | not measured | sign-off's mutant check; runs/release-1.2.rst |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | not measured | runs/release-1.2.rst |
+| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | tile 15.9 ps at the tree stage on 1.2's placement | runs/release-1.2.rst |
 
 ## Using the repository
 
@@ -143,10 +168,11 @@ Verilator, Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platfor
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at the top; the changed-logic mutants and release 1.1's RTL against the new runs (`make check-changed-logic`); the tile through global placement with its constraint checks; the top through global placement on the placed tile's views; early sign-off of both levels; the floorplan, timestamp, scan-exception, four-state, RTL-freeze and bump checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at the top; the changed-logic mutants and release 1.1's RTL against the new runs (`make check-changed-logic`); every tile of the top against release 1.2's tile, output by output and cycle by cycle on every bench run (`make check-tile-lockstep`); the tile through global placement with its constraint checks; the top through global placement on the placed tile's views; early sign-off of both levels; the floorplan, timestamp, scan-exception, four-state, RTL-freeze and bump checks |
 | `make finish-tile` | the tile from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing, fill |
 | `make finish-top` | the tile's views, then the top from synthesis to GDS, with the tiles' clock trunk, the repair stage on the routed top (`make repair-top`) and the ECO stage on the repaired top (`make eco-top`) |
-| `make signoff` | both levels to GDS, `signoff run` on the tile (alongside the top's flow) and on the top (alongside the checks that read no sign-off result), and the project's own checks: floorplan, bump feed points, changed-logic mutants, flat timing, the views' hold optimism, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
+| `make signoff` | both levels to GDS, `signoff run` on the tile (alongside the top's flow) and on the top (alongside the checks that read no sign-off result), and the project's own checks: floorplan, bump feed points, changed-logic mutants, the tile against release 1.2's, flat timing, the views' hold optimism, scan shift through every chain, four-state simulation, timestamp, scan exceptions, RTL freeze, the hand-off views, the pin tables and the target table |
+| `make unit-table`, `make unit-picture` | the placed tile by unit: cells, area and flops after synthesis, area after placement with clock gates and scan; and `runs/figures/tile_units.png` |
 | `make views` | the hand-off views of both levels: GDS, LEF, Liberty per corner with the clock latency, netlists, SPEF per corner and SDC per mode (`doc/integration.rst`); `make check-views` checks them |
 | `signoff run signoff/ltssm_top.toml --only design,bench --out build/bench` | the bench runs |
 
@@ -172,16 +198,22 @@ lists them.
 
 `signoff/pending` lists what fails. In short:
 
+- Release 1.3 is not built to GDS or signed off. Its record build (both levels, then `signoff run
+  --record`) and a closing `make signoff` at its release commit are still to run; until then the
+  tile's and top's figures below stand only as estimates or for release 1.2.
 - `make signoff` from an empty `build/` took 5 h 45 min at release 1.2, against the 5 hours aimed
   at: the top's route stage and its two repair and three ECO rounds each route the whole die again
-  (runs/release-1.2.rst, Closing run).
+  (runs/release-1.2.rst, Closing run). Release 1.3's flow trims the trunk's taps and repairs the
+  lane inputs' hold with more margin before routing, which is not yet measured on a routed top.
 - The top's mean clock arrival is 340.9 ps at SS against the 330 ps target, and the tile's 172.6 ps
-  against 170 ps.
-- The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases,
-  over the ECO stage's 15 ps allowance (`make views-optimism`); flat timing holds +3.5 ps at FF.
-- The tile stands at 66.3% after placement and 70.5% routed in the outline frozen at 58% (the
-  floorplan check's utilization item, listed in `signoff/pending`; CI counts it as open). It routes
-  without violations and meets timing.
+  against 170 ps (release 1.2). Release 1.3's tile tree reads about 154 ps, estimated at the tree
+  stage on release 1.2's placement (runs/tile-clock-structure.rst).
+- The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases, over
+  that release's 15 ps allowance; release 1.3's ECO stage allows 20 ps, which `make
+  views-optimism` must confirm on its final databases.
+- Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
+  all-zero registers, and the aligner's 16-offset option, which no configuration builds, fails
+  the bench at 32 GT/s.
 - Review rows Y1 to Y3 (doc/design_review.rst): the width rule can still decide a narrow width when
   a lane locks alone after a line reset, keeps an open width after a lane leaves the link, and
   misses the reports of the cycle that enters Configuration. They are not covered by a bench run.
