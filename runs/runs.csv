@@ -95,3 +95,4 @@ tile-area-1.3,ltssm_tile,place,124.6,0.0,19.1,,,4810.6,RTL 54ae904 in the frozen
 top-closing-loop,ltssm_top,cts,54.8,0.0,4.5,,,5216.1,tree stage trims single taps: farthest port register 15.8 ps from the mean on the estimate against 37.9; route stage with 10 ps more hold margin at the lane inputs not finished when recorded
 release-1.3-unit-table,ltssm_tile,place,,,,,,4513.5,RTL 36c7ca7 (equal to the frozen 90bf323): make unit-table and make check-floorplan-tile: 31366 cells and 4064.2 um2 synthesized with 6269 flops; 59.5% placed in the frozen outline (66.3% in release 1.2); every floorplan item passes
 release-1.3-function,ltssm_tile,rtl,,,,,,,RTL 36c7ca7: make check-tile-lockstep PASS (12 of 12 bench runs with every tile equal to release 1.2's in every cycle); make check-changed-logic PASS (19 of 19); bench 16 of 16
+ci-clean-clone-dfa6cd3,both,ci,,,,,,,clean clone with an empty HOME and CI_JOBS=6 niced beside the tile's route on 9 threads: 15 passed (tile lockstep and changed-logic checks among them) and 0 open in 1051 s
