@@ -185,3 +185,48 @@ proc balance_clock_branches {} {
   puts [format "Clock branches: mean %.1f ps, %d delay buffers, %d sinks moved" $mean $delays $moves]
   close $report
 }
+
+# After the tree: hang each register that the builder left on a net of tree buffers on the output of
+# the nearest of those buffers. On release 1.3's first routed tile one such register, on a net to
+# fourteen leaf buffers, read 113 ps of clock slew at TT against the limit of 60.
+proc hang_registers_on_leaves {} {
+  global out
+  set block [ord::get_db_block]
+  set report [open $out/reports/cts.branches.txt a]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set cell [[[$term getInst] getMaster] getName]
+      if {[string match BUF* $cell]} {
+        lappend buffers [$term getInst]
+      } elseif {[string match SDF* $cell] || [string match DFF* $cell]} {
+        lappend registers $term
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    foreach term $registers {
+      lassign [$term getAvgXY] ok x y
+      set nearest ""
+      set best 1e30
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $buffer
+        }
+      }
+      set leaf [[$nearest findITerm Y] getNet]
+      $term disconnect
+      $term connect $leaf
+      puts $report [format "  hang %s from %s on %s" [[$term getInst] getName] [$net getName] [$leaf getName]]
+      incr moved
+    }
+  }
+  close $report
+  puts "Clock branches: $moved registers moved from nets of tree buffers to leaf nets"
+}

@@ -42,6 +42,8 @@ if {[info exists trunk_clock]} {
 }
 if {[info exists clock_group_minimum]} {
   balance_clock_branches
+  hang_registers_on_leaves
+  estimate_parasitics -placement
 }
 
 # Repair setup, then hold at the fast corner
