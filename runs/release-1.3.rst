@@ -7,8 +7,8 @@ of it in the top's route stage and five whole-die repair and ECO rounds. Release
 out of the tile with every tile output unchanged in every cycle, builds the tile's tree on one
 upper tree over the clock gates and the ungated registers, and moves the top's tap trimming and
 the lane inputs' hold margin ahead of routing. This record covers the work up to commit
-``90bf323`` (RTL frozen) and the flow merged after it. Release 1.3 is not built or signed off at
-either level yet (section What was not run).
+``90bf323`` (RTL frozen) and the flow merged after it. The tile was built to GDS and run through sign-off once on this
+RTL; the top was not built, and neither level is signed off (section What was not run).
 
 The tile by unit
 ----------------
@@ -41,6 +41,11 @@ area and the clock gates:
    tile             1       688      100.8     215       1343       182.9        0.0     15.7
    tile total             31366     4064.2    6269                 4513.5       24.9    457.0
    Core 7634.5 um2, cells 4513.5 um2 and taps 30.2 um2: 59.5% utilization
+
+``make unit-picture`` draws the placed tile with each unit in its own colour
+(``runs/figures/tile_units.png``, placement of ``36c7ca7``): lane data enters at the north edge
+into the aligners in the corners, the classifiers and trackers lie inward of them, and the merge
+queue fills the centre and the south, where some aligner cells are spread around it.
 
 The placed tile fell by 518 um2, from 66.3% to 59.5% in the frozen outline, and ``make
 check-floorplan-tile`` passes every item on it. About 3,400 of release 1.2's 6,997 flops held
@@ -137,6 +142,89 @@ level, with a correction of single branches after it (runs/tile-clock-structure.
 1.2's placement the tree stage's mean at SS fell from 176.6 to 157.9 ps, about 154 ps in the views
 at release 1.2's ratio, with 1,260 hold buffers against 1,001.
 
+Tile built to GDS on release 1.3's RTL
+--------------------------------------
+
+The tile of ``90bf323`` was built from synthesis to its views in a folder of its own (``make
+finish-tile views-tile``, route on 9 threads beside other runs), and the clock census read its
+final database:
+
+.. code-block:: text
+
+   route 5067.07 s   (0 violations after the 6th iteration; 72, 9 and 5 after the 3rd to 5th)
+   ltssm_tile_SS.latency  line_clk 158.61      (release 1.2: 172.58)
+   ltssm_tile_TT.latency  line_clk 124.59      (135.2)
+   ltssm_tile_FF.latency  line_clk 106.87      (115.5)
+   clock_census: mean arrival of line_clk: SS 173.4 ps, TT 134.2 ps, FF 113.4 ps   (194.2 at SS)
+   clock_census: 1715 hold buffers in 1692 chains                                   (1,101)
+   finish: cells 33679, cell_area_um2 4909.4, utilization_pct 64.7, slvt_pct 2.6,
+           setup_slack_ps 33.2, hold_slack_ps 7.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 tile
+   * - mean clock arrival at SS in the views (target at most 170 ps)
+     - 172.6 ps
+     - 158.6 ps
+   * - census mean at SS, with the port's driving cell
+     - 194.2 ps
+     - 173.4 ps
+   * - census: builder's delay buffers, delay chains ahead of gates (SS)
+     - 40.4 ps, none
+     - 0, 8.6 ps
+   * - utilization after placement, routed
+     - 66.3%, 70.5%
+     - 59.5%, 64.7%
+   * - hold buffers (target at most 2,000)
+     - 1,101
+     - 1,715
+   * - detailed route
+     - 2,689 s on 12 threads
+     - 5,067 s on 9 threads, beside other runs
+
+The tree is 14 ps shorter in the views, within the 170 ps target. The hold buffers rose by 614,
+most of them after routing: the tree-stage estimate was 1,260, and the added buffers drive scan
+inputs whose chains were ordered when all ungated registers shared one clock net
+(runs/tile-clock-structure.rst). The route took longer than release 1.2's, but it shared the
+machine with other runs and used fewer threads, so the two times do not compare. The tile's
+sign-off run on this build is in section Tile sign-off.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/ltssm_tile.toml -j 10`` on that build, with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ltssm_tile (not signed off): 26 passed; failed: clocks, record
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 113.42 ps (at most 60), g_lane[1].u_lane/u_tracker/tracker_idle_reg/CLK; 1 of 6269 pins over
+   FAIL  record       18 of 23 items passed
+         fail cell_area_um2: 4909.4, recorded as 5352.3 (within 107)
+         fail power_mw: 13.164, recorded as 12.891 (within 0.258)
+         fail synth_cells: 31366, recorded as 35039 (within 701)
+
+``record`` compares with release 1.2's row and fails as expected for a figure-moving change. Slack
+passed in every mode and corner (setup +33.2 ps at SS, hold +7.2 ps at FF), port skew 26.3 ps,
+IR 0.372%, coverage 99.30% of lines and 98.91% of branches, mutants 96.7% and 100% in control,
+DRC 0.
+
+The clock slew miss is one register that the tree builder hung on a net that drives fourteen leaf
+buffers (``clknet_1_1__leaf_clk_group4``), 24 um from its driver. The tree stage now moves every
+register found on a net of tree buffers onto the nearest of those buffers' outputs
+(``hang_registers_on_leaves`` in ``flow/clock_groups.tcl``). Run on this build's placement, the
+tree stage moved three registers (this one, ``match_count[5]_reg`` of lane 1 and
+``time_stage1[45]_reg``) and built the same tree otherwise. It has not been routed.
+
+Power rose: 13.164 mW at the peak window against release 1.2's 12.891 mW, against the release's
+target of less. The clock network takes 5.11 mW (4.04 mW in release 1.2), while the rest fell by
+0.8 mW with 728 fewer flops. The new tree has 874 clock buffers, 666 of them below the clock
+gates, and the hold buffers rose from 1,101 to 1,715. The cause within the tree is not yet
+found; it is open in ``signoff/pending``.
+
 Top's closing loop
 ------------------
 
@@ -156,5 +244,5 @@ What was not run
 - The top was not built with release 1.3's tile or flow past its tree stage, so the top's
   figures, its repair and ECO rounds, the views' optimism, flat timing and the 5 hour target are
   not measured. Release 1.3's record build and closing run are still to come.
-- Neither level was signed off on release 1.3; ``runs/signoff.csv`` holds release 1.2's rows.
+- The top was not signed off on release 1.3, and ``runs/signoff.csv`` holds release 1.2's rows.
 - The 16-offset aligner (review row Z4) and random starts in the lockstep check (Z3) are open.

@@ -96,3 +96,6 @@ top-closing-loop,ltssm_top,cts,54.8,0.0,4.5,,,5216.1,tree stage trims single tap
 release-1.3-unit-table,ltssm_tile,place,,,,,,4513.5,RTL 36c7ca7 (equal to the frozen 90bf323): make unit-table and make check-floorplan-tile: 31366 cells and 4064.2 um2 synthesized with 6269 flops; 59.5% placed in the frozen outline (66.3% in release 1.2); every floorplan item passes
 release-1.3-function,ltssm_tile,rtl,,,,,,,RTL 36c7ca7: make check-tile-lockstep PASS (12 of 12 bench runs with every tile equal to release 1.2's in every cycle); make check-changed-logic PASS (19 of 19); bench 16 of 16
 ci-clean-clone-dfa6cd3,both,ci,,,,,,,clean clone with an empty HOME and CI_JOBS=6 niced beside the tile's route on 9 threads: 15 passed (tile lockstep and changed-logic checks among them) and 0 open in 1051 s
+release-1.3-tile,ltssm_tile,final,33.2,0.0,7.2,0,0,4909.4,RTL and flow of 90bf323 in a folder of its own: route 5067 s on 9 threads beside other runs; views mean 158.6 ps at SS (172.6 in release 1.2); census 1715 hold buffers; 64.7% routed
+release-1.3-tile-signoff,ltssm_tile,signoff,33.2,,7.2,,0,4909.4,signoff run -j 10 on that build: SIGNOFF FAIL (26 passed; clocks: slew 113.42 ps at one register; record against release 1.2's row); power 13.164 mW (clock 5.11 mW) above release 1.2's 12.891
+release-1.3-tile-tree-fix,ltssm_tile,cts,46.0,0.0,8.4,,,4884.0,tree stage of the following commit on that build's placement: 3 registers moved from nets of tree buffers to leaf nets; tree otherwise unchanged; not routed
