@@ -221,9 +221,12 @@ tree stage moved three registers (this one, ``match_count[5]_reg`` of lane 1 and
 
 Power rose: 13.164 mW at the peak window against release 1.2's 12.891 mW, against the release's
 target of less. The clock network takes 5.11 mW (4.04 mW in release 1.2), while the rest fell by
-0.8 mW with 728 fewer flops. The new tree has 874 clock buffers, 666 of them below the clock
-gates, and the hold buffers rose from 1,101 to 1,715. The cause within the tree is not yet
-found; it is open in ``signoff/pending``.
+0.8 mW with 728 fewer flops. The census counts 874 clock buffers against 790: 155 in the
+upper tree and 53 delay buffers ahead of gates and roots, which switch every cycle, against 118
+and 27 builder's delay buffers in release 1.2, and 666 below the gates against 645. The hold
+buffers, which are not in the clock's share, rose from 1,101 to 1,715 (634 of them on scan inputs,
+325 before). The ungated buffers explain part of the rise at most; power per clock cell was not
+read, so the cause is not yet found, and the target is open in ``signoff/pending``.
 
 Top's closing loop
 ------------------
