@@ -122,6 +122,10 @@ On the merged RTL (``36c7ca7``, equal to the frozen ``90bf323``):
    check_changed_logic: PASS (19 of 19 mutants killed, 3 of 3 new runs fail on release 1.1)
    signoff run signoff/ltssm_top.toml --only lock,design,bench
    PASS  bench        16 of 16 items passed, 87 s
+   report.json: bench_records_per_cycle 1.0, bench_max_records_lost 0.0, bench_max_relock_ns 243.0
+   make check-floorplan-tile (placement of 36c7ca7)
+   ok   SLVT share 0.0% of 31090 cells (at most 35%)
+   ok   utilization 59.5% (target 58% +-3)
 
 ``make check-tile-lockstep`` is new in this release (runs/tile-lockstep.rst). It binds a checker
 into every ``ltssm_tile`` of the top that runs release 1.2's tile, renamed, on the same inputs and

@@ -140,7 +140,7 @@ records that the release 1.1 column names. The release 1.3 column gives what is 
 | Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | not built | runs/release-1.2.rst, Sign-off of the second build |
 | Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 (bench, RTL of `90bf323`) | bench run `workload` |
 | Records lost | 0 | 0 | 0 | 0 | bench run `workload` |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 243 ns | bench run `relock` |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 243 ns (RTL of `90bf323`) | bench run `relock` |
 | Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's | bench, all runs |
 | Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | top RTL unchanged | `make check-timestamp` |
 | Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2 (19 of 19 mutants killed) | bench runs `modified`, `cxl`; `make check-changed-logic` |
@@ -155,7 +155,7 @@ records that the release 1.1 column names. The release 1.3 column gives what is 
 | Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | top RTL unchanged | runs/release-1.2.rst |
 | Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | 59.5% placed, 64.7% routed, same outline; `make check-floorplan-tile` passes | `signoff/pending` |
 | Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | same floorplan | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% placed | the tile's clock-tree stage |
+| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% placed, 2.6% after the tree (tile of `90bf323`) | the tile's clock-tree stage |
 | Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | tile 99.30% and 98.91% | sign-off's coverage check; runs/release-1.2.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | tile 96.7% and 100% in control | sign-off's mutant check; runs/release-1.2.rst |
 | Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | not measured | runs/release-1.2.rst |
