@@ -100,3 +100,4 @@ release-1.3-tile,ltssm_tile,final,33.2,0.0,7.2,0,0,4909.4,RTL and flow of 90bf32
 release-1.3-tile-signoff,ltssm_tile,signoff,33.2,,7.2,,0,4909.4,signoff run -j 10 on that build: SIGNOFF FAIL (26 passed; clocks: slew 113.42 ps at one register; record against release 1.2's row); power 13.164 mW (clock 5.11 mW) above release 1.2's 12.891
 release-1.3-tile-tree-fix,ltssm_tile,cts,46.0,0.0,8.4,,,4884.0,tree stage of the following commit on that build's placement: 3 registers moved from nets of tree buffers to leaf nets; tree otherwise unchanged; not routed
 ci-clean-clone-6631e60,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1181 s
+ci-clean-clone-7b553b0,both,ci,,,,,,,clean clone of 7b553b0 with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1069 s
