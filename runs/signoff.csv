@@ -8,18 +8,18 @@ ltssm_tile,bench_records_folded_past_255,0
 ltssm_tile,bench_records_lost,0
 ltssm_tile,bench_records_per_cycle,1
 ltssm_tile,bench_relock_ns,17
-ltssm_tile,cell_area_um2,5352.26
+ltssm_tile,cell_area_um2,4995.76
 ltssm_tile,core_area_um2,7634.45
 ltssm_tile,die_area_um2,8018.2
 ltssm_tile,excepted_endpoints,0
 ltssm_tile,exceptions,4
-ltssm_tile,hold_slack_ns,0.008736
+ltssm_tile,hold_slack_ns,0.008755
 ltssm_tile,period_ns,1
-ltssm_tile,power_mw,12.891
-ltssm_tile,setup_slack_ns,0.03008
-ltssm_tile,synth_cells,35039
-ltssm_tile,timed_endpoints,28556
-ltssm_tile,wire_length_um,192489
+ltssm_tile,power_mw,13.0965
+ltssm_tile,setup_slack_ns,0.054833
+ltssm_tile,synth_cells,32184
+ltssm_tile,timed_endpoints,25564
+ltssm_tile,wire_length_um,185507
 ltssm_top,bench_cycles,3971
 ltssm_top,bench_peak_cycles,3014
 ltssm_top,bench_peak_end_ns,3522
