@@ -108,3 +108,4 @@ ci-clean-clone-caf9905,both,ci,,,,,,,clean clone with an empty HOME and the defa
 top-repaired-f7b91de,ltssm_top,eco,20.6,0.0,0.9,,,,top of the repaired RTL on the tile's views: route 3046 s on 12 threads with 1511 hold buffers at the route stage; extracted before repair: setup +15.7 ps SS, hold +1.0 ps FF; the repair stage found no setup or hold miss and its one round (2669 s) added 38 hold buffers for margin: setup +20.6 SS, hold +0.9 FF; ECO round 1 read FF hold -3.1 ps with the tiles' 20 ps allowance and port registers within 25.7 ps, added 75 hold buffers; its reroute, GDS and sign-off not reached
 ci-clean-clone-4320833,both,ci,,,,,,,clean clone with an empty HOME and the default jobs beside the top's repair stage and a tile mutant run: 15 passed and 0 open in 1589 s
 record-1.3-tile,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,record build: signoff run -j 3 --record on the tile of f7b91de (the build above) beside the top's ECO stage: SIGNOFF PASS 27 passed; 21 figures written to runs/signoff.csv; mutants 29 of 30 (survivor 27); 1697 s
+release-1.3-tile,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,signoff run --release -j 3 --out build/signoff/release-tile on the tile of f7b91de (record build) beside the top's ECO stage: SIGNOFF PASS 28 passed; record 23 of 23; 1339 s; mutant survivor 27 only
