@@ -15,10 +15,13 @@ set spine_height 20.0
 set head_width 30.0
 set core_margin 1.08
 # Rows start one row pitch group above the tiles (at 83.97 um, 1.08 um over their north edge), and
-# the power grid stops 1.0 um over the tiles, so that the M5 straps reach the lowest rail of the
+# the power grid stops 0.9 um over the tiles, so that the M5 straps reach the lowest rail of the
 # spine. At 1.08 um for both, that rail lay on the grid's edge, got no via from M5, and drew its
 # current along the rail from the channels: 3.2% of drop on VDD over tile 0 (runs/top-ir-rows.rst).
-set macro_halo 1.0
+# At 1.0 um, 66 of the 160 VDD straps over the tiles still stopped at the next rail up, in a run of
+# about 50 um over each tile, and a clock buffer in the lowest row over tile 3 dropped 1.95% of
+# VDD; at 0.9 um all 160 reach it (runs/release-1.3.rst, Top's lowest rail).
+set macro_halo 0.9
 set pin_file flow/ltssm_top.pins
 set pin_layers {north M5 east M4}
 set pin_strides {north 4 east 8}
