@@ -358,11 +358,82 @@ pins (a hold uncertainty of 28 ps there):
    ECO round 1: changed cells 76, clock nets changed 0
 
 The port registers lie within 25.7 ps of their mean (the output queue's tap, the one the tree
-stage kept), inside the 30 ps target, against 22 to 33 ps on release 1.2's routed top. The
-round's whole-die reroute was in its fourth detailed-routing pass, with 885 violations left after
-the third (``[INFO DRT-0199]   Number of violations = 885.``), 35 minutes after the round started,
-when the session's runs ended, so its result, any
-further round, the GDS and sign-off of the top were not reached in this build.
+stage kept), inside the 30 ps target, against 22 to 33 ps on release 1.2's routed top. That
+round's whole-die reroute was still in its fourth detailed-routing pass when an earlier session's
+runs ended. The ECO stage was then run again from the repaired top in the same folder (``make
+finish-top``; the repair stage's database and stamps were kept), with three rounds:
+
+.. code-block:: text
+
+   round  time     added                          after the round (flow's timing)
+   1      2,384 s  75 hold buffers, 1 slew buffer SS setup +18.2 ps, FF hold +4.6 ps, port registers 26.2 ps
+   2      2,100 s  4 hold buffers                 SS setup +15.2 ps, FF hold +1.3 ps, port registers 28.9 ps
+   3      1,972 s  8 hold buffers                 SS setup +11.7 ps, FF hold +4.5 ps, port registers 25.9 ps
+
+   eco.1 detailed route of every net: 2213.9 s, 7 iterations, violations 11428 1473 885 17 1 1 0
+
+Each round routes the whole die again, so rounds 2 and 3 ran because the port registers lay more
+than the stage's 25 ps window from their mean, not for a timing miss, and the reroute itself
+moved the output queue's tap (26.2, then 28.9, then 25.9 ps). Then finish 43 s, GDS 7 s and the
+three views 37 to 40 s each.
+
+Sign-off of the first top
+-------------------------
+
+``signoff run signoff/ltssm_top.toml -j 11 --record`` on that build (08:35 to 08:56, beside the
+project's layout checks) said SIGNOFF FAIL, with 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 434 s
+           fail drop/VDD: 1.9469 % (at most 1.8), 13.6 mV at clkbuf_1_0__f_clk_trunk_tap3_out (357.804, 83.97)
+   SIGNOFF FAIL ltssm_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures (``report.json``): setup +11.5 ps at SS (``record_ready`` to the output queue),
+hold +4.5 ps at FF; port skew 26.0 ps at SS; mean clock arrival 305.1 ps at SS (release 1.2:
+340.9 ps); clock slew 32.2 ps; power 124.63 mW at the peak window (6.39 mW in the top's clock,
+104.77 mW in the eight tiles); VSS 0.99%; 33,901 placed cells, 5,388.8 um2; 27,422 synthesized
+cells; mutants 100% and 85% in control (survivors 95, 101 and 106, in tile logic that the top's
+draw reaches); coverage 99.17% of lines and 98.67% of branches; DRC 0 on the 192 windows drawn.
+The fabric-to-line crossing's 1,000 ps bound is met with 814.6 ps to spare at SS: its worst path,
+from ``u_register_block/config_request_reg`` to the request synchroniser's first stage in
+``u_line_control``, arrives at 157.7 ps (OpenSTA on ``6_final.odb`` with the flow's own
+extraction, ``report_checks -from [get_clocks fabric_clk] -to [get_clocks line_clk]``; the same
+report is now part of ``make flat-timing``). The figures that this run wrote to ``runs/signoff.csv`` were not committed, since
+the run failed.
+
+Top's lowest rail
+-----------------
+
+Sign-off's voltage file (``ir/VDD.voltage.csv``) along the spine's lowest row, y = 83.97 um, and
+the row above, worst drop in mV in each 25 um of x:
+
+.. code-block:: text
+
+   x (um)      300  325   350   375  400 ...  725  750  775  800  825
+   y = 83.97   3.3  8.9  13.6   8.1  4.4      3.2  7.9  7.8  6.7  2.9
+   y = 84.51   3.4  4.1   4.2   3.4  4.5      4.2  3.6  3.9  3.7  2.9
+
+Along y = 83.97 um over tile 3 the drop rises from 3.6 mV at x = 340 um to 13.2 mV at 357 um and
+falls again to 3.6 mV at 389 um, the shape of a rail fed only at its two ends, while the next
+VDD rail up stays near 4 mV. In the floorplan database the VDD M5 straps at x = 347.1 to 384.9 um
+start at y = 84.487 um, one rail up, and only those at 341.7 and 390.3 um come down to 83.947 um
+with a via stack to the lowest rail. runs/top-ir-rows.rst set the grid's halo over the tiles to
+1.0 um so that the straps reach that rail; pdngen on the committed floorplan, rerun in a scratch
+session with only the halo changed, gives:
+
+.. code-block:: text
+
+   halo 1.0 um: VDD M5 straps over the spine reaching the lowest rail 94, not 66
+   halo 0.9 um: VDD M5 straps over the spine reaching the lowest rail 160, not 0
+   halo 0.5 um: VDD M5 straps over the spine reaching the lowest rail 160, not 0
+
+At 1.0 um the straps that stop short come in a run of about 50 um over every tile, so every tile
+has such a span; release 1.2's top read 1.08% because no cell of high current sat in one. In this
+build the output queue's tap 3 leaf buffer (a BUFx12f at 25.6 uW) sits in the lowest row over
+tile 3. ``flow/ltssm_top.tcl`` now sets the halo to 0.9 um. The rows still start at 83.97 um (the
+row cut snaps to whole rows, and 308 rows start below 84 um in both floorplans), and in the new
+floorplan all 160 VDD and all 160 VSS straps come down below the second rail.
 
 What was not run
 ----------------

@@ -285,6 +285,17 @@ if {$step eq "time"} {
       set paths [find_timing_paths -through $boundary -path_delay $delay]
       lappend crossing [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
     }
+    # The configuration crossing's bound (fabric_clk to line_clk, one line period): its worst path,
+    # reported on its own since the overall setup figure does not name it
+    report_checks -from [get_clocks fabric_clk] -to [get_clocks line_clk] -path_delay max -digits 1 > $results/$mode.$corner.fabric_to_line.txt
+    set paths [find_timing_paths -from [get_clocks fabric_clk] -to [get_clocks line_clk] -path_delay max]
+    if {![llength $paths]} {
+      error "no timed path from fabric_clk to line_clk"
+    }
+    set worst [lindex $paths 0]
+    puts [format "flat_timing: crossing %s %s fabric_clk to line_clk slack %.1f ps at %s, arrival %.1f ps (report %s)" \
+      $mode $corner [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]] \
+      [sta::time_sta_ui [$worst data_arrival_time]] $results/$mode.$corner.fabric_to_line.txt]
     puts [format "flat_timing: result %s %s setup %.1f hold %.1f tns %.1f boundary_setup %s boundary_hold %s unannotated %s clock_offset %s top_mean %s joint_mean %s" \
       $mode $corner $setup $hold $total {*}$crossing $unannotated $offset $top_mean $joint_mean]
   } message]} {
