@@ -291,9 +291,12 @@ The strap pitch of 5.184 um is a whole number of M5 and M6 tracks and of sites, 
 at a whole pitch keeps its pins on the top's tracks.
 
 The rows of the spine start 1.08 um above the tiles, and the grid's halo around the tiles is
-1.0 um, so that the M5 straps reach down to the spine's lowest rail. With the same 1.08 um for
+0.9 um, so that every M5 strap reaches down to the spine's lowest rail. With the same 1.08 um for
 both, that rail lay on the grid's edge, got no via over any tile and was fed only from the
-channels, which cost 3.2% of drop on VDD above tile 0 (runs/top-ir-rows.rst).
+channels, which cost 3.2% of drop on VDD above tile 0 (runs/top-ir-rows.rst). With 1.0 um, 66 of
+the 160 VDD straps over the tiles still stopped one rail up, in a span of about 50 um over each
+tile, and a clock buffer in that span dropped 1.95% of VDD (runs/release-1.3.rst, Top's lowest
+rail).
 
 Top pins
 ~~~~~~~~
