@@ -316,6 +316,24 @@ synthesized cells and 81 um2 to the tile. Power at the peak window stays above r
 mutant check caught 28 of 30: survivors 21 (bit 6 of lane 1's modified-set parity register
 inverted) and 27 (the index of the aligner's marker word at lock, stuck at that of offset 31).
 
+Tile sign-off with the record
+-----------------------------
+
+On the same tile of ``f7b91de`` (no file that the tile's flow or sign-off reads changed after
+that commit), each beside the top's ECO stage:
+
+.. code-block:: text
+
+   signoff run signoff/ltssm_tile.toml -j 3 --record
+     SIGNOFF PASS ltssm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults, record (21 figures written to runs/signoff.csv; 1,697 s)
+   signoff run signoff/ltssm_tile.toml --release -j 3 --out build/signoff/release-tile
+     SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults (record 23 of 23; 1,339 s)
+
+Both runs' mutant checks left only survivor 27 (section Survivors of the repaired tile's mutant
+check), 29 of 30 caught.
+
 Top of the repaired RTL
 -----------------------
 

@@ -20,10 +20,15 @@ placement in its frozen outline (59.5% before the repairs), builds a shorter til
 ahead of routing (runs/release-1.3.rst), and repairs five faults: a false lock at 32 GT/s on the
 tail of an EIEOS, the fold count of a set record with a pin record, the link trackers after a
 link down and after a line reset in mid-training, and the bound of the configuration crossing
-(runs/repairs-1.3.rst). Its RTL is frozen again on the repairs at `f7b91de`. The tile of that RTL
-passes every sign-off check but `record`, which still compares release 1.2's row; the top of that
-RTL was routed with no setup or hold miss after extraction and left its repair stage in one
-round, but its ECO stage, GDS and sign-off were not completed (runs/release-1.3.rst). Neither level is signed off.
+(runs/repairs-1.3.rst). Its RTL is frozen again on the repairs at `f7b91de`. The tile of that
+RTL is signed off: `signoff run --record` said SIGNOFF PASS and wrote its figures to
+`runs/signoff.csv`, and `signoff run --release` then said SIGNOFF PASS with the record compared
+(runs/runs.csv, rows record-1.3-tile and release-1.3-tile). The first top of that RTL passed every
+sign-off check but `ir`: VDD dropped 1.95% against the top's 1.8% at a clock buffer in the
+spine's lowest row, because 66 of the 160 VDD straps over the tiles stopped one rail short of
+that row (runs/release-1.3.rst, Sign-off of the first top and Top's lowest rail). The grid's halo
+over the tiles is now 0.9 um, with which every strap reaches the row, and the top is being
+rebuilt from its floorplan with it. The top is not signed off.
 
 ## Releases
 
