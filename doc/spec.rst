@@ -181,8 +181,9 @@ The search only covers words received since the last electrical-idle period or r
 bits from before the idle period cannot form a false match with new ones.
 
 Once locked, the aligner checks the sync header of every block. A block with an invalid header is
-passed on as a data block. The fourth invalid header in a row drops the lock at once
-(``LOCK_LOST``, with the stamp of that block), and the rest of that block is not passed on.
+passed on as a data block. The fourth invalid header in a row drops the lock once the 32 bits
+after it have arrived (``LOCK_LOST``, with the stamp of that block), and the rest of that block is
+not passed on.
 
 Block length. A block holds 16 symbols (130 bits), except a SKP ordered set, which holds 8 to 24
 symbols. A SKP block starts with symbol AAh. It ends with the 4-symbol group whose first symbol is

@@ -66,8 +66,8 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 
 - Aligner: an exit-pattern match is a candidate until the next valid word continues it with body
   bits 33 to 64, so the complemented pattern in the tail of a 32 GT/s EIEOS no longer locks a
-  lane; the fourth invalid header drops the lock at once, so the search covers the rest of that
-  block. Run `false_lock` covers every start bit at 8, 16 and 32 GT/s in both polarities.
+  lane; the fourth invalid header drops the lock once the 32 bits after it have arrived, so the
+  search covers the rest of that block. Run `false_lock` covers every start bit at 8, 16 and 32 GT/s in both polarities.
 - Merge queue: a fold adds one plus the arriving record's count, so a set record with a pin
   record of one cycle adds two (run `fold_count`).
 - Link trackers: a TS with a PAD link number in L0, L0s or L1 enters Polling, a TS with a PAD link
