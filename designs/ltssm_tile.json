@@ -54,13 +54,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=training,cxl,retrain",
+      "+test=training,cxl,retrain,lane_outside_link",
       "+test=skp",
       "+test=relock,false_lock",
       "+test=burst",
-      "+test=power",
+      "+test=power,l0s_idle_word,shared_l0s",
       "+test=registers",
-      "+test=line_reset,width_reset,width_line_reset",
+      "+test=line_reset,width_reset,width_line_reset,eq_exit",
       "+test=backpressure,fold_count",
       "+test=polarity",
       "+test=fields,modified",
