@@ -396,11 +396,11 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        without equalization phases, and its exit to L0 leaves the width open again. In Recovery the
        same lane takes the tracker to Configuration.
      - medium
-     - Open. Take the PAD rows and the TS1 rows of L0, L0s, L1 and Recovery only from numbered
-       lanes (from the lane mask once the width is decided), so that a lane outside the link only
-       holds the width open. If no such lane is expected, the example should go and the width rule
-       should say that every lane out of electrical idle belongs to the link.
-     - not covered by a bench run
+     - Fixed. In L0, L0s, L1, Recovery and Recovery equalization the TS1 and TS2 reports count
+       only from the link's lanes, those that have reported a TS with a link number since the
+       tracker last entered Detect, Polling or Configuration. A lane outside the link only holds
+       the width open.
+     - ``lane_outside_link``
    * - Z6
      - A TS1 with EC 00b is read as phase 0 at 8 GT/s and above, but the base specification sets EC
        to 00b in every state other than Recovery.Equalization and Loopback. In the downstream
@@ -413,12 +413,11 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        8 GT/s enters Recovery equalization with phase 0. Every later return to an equalized rate
        does the same.
      - medium
-     - Open. A TS1 with EC 00b should enter or keep Recovery equalization only in the upstream
-       tracker while the downstream tracker is in Recovery equalization (the upstream port's
-       phase 0). A TS1 whose EC is below the phase should return to Recovery, because the phases
-       of one equalization only advance.
-     - not covered by a bench run. The bench's speed change sends TS1 sets with EC 00b after
-       phase 3, and its model expects the phase 0 record.
+     - Fixed. A TS1 with EC 00b opens or keeps phase 0 only in the upstream tracker while the
+       downstream tracker is in Recovery equalization. Elsewhere it opens no phase and returns
+       Recovery equalization to Recovery. A TS1 whose EC is below the phase and not 00b changes
+       nothing, because the phases of one equalization only advance.
+     - ``eq_exit``
    * - Z7
      - Both directions in L0s at the same time read as L1. With ASPM L0s enabled at both ends, the
        downstream transmitter sends an EIOS and goes idle, and the upstream transmitter does the
@@ -428,11 +427,10 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
        its tracker writes L1 to L0, an exit that L1 does not have, since L1 is always left through
        Recovery. L0s is expected in both directions.
      - medium
-     - Open. The physical layer alone cannot tell this case from an L1 entry until the exit. Both
-       trackers could stay in L0s and write L1, with the later of the two L0s stamps, only when a
-       direction leaves the shared idle period with a TS1. Otherwise the specification should say
-       that L1 here means both directions idle.
-     - not covered by a bench run (``power`` puts the two directions in L0s one after the other)
+     - Fixed. Both trackers stay in L0s. A direction that leaves an idle period shared with the
+       other direction with a TS1 writes L1, with the later of the two L0s stamps, and Recovery on
+       its next TS1 or TS2. An exit with FTS sets writes L0.
+     - ``shared_l0s``
    * - Z8
      - The Merge queue section says that only a record that finds ``merge_count`` at 255 sets the
        ``loss`` bit. A set record with a pin record of the same cycle that folds into a slot at 254

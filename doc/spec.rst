@@ -604,6 +604,13 @@ cycle. "A TS" below means a TS1 or TS2 with valid fields. "A TS1" or "a TS2" alo
 of that kind, with or without valid fields. A modified TS1 counts as a TS1 and a modified TS2 as a
 TS2 throughout. Modified sets occur only at 8b/10b, where EC is not used.
 
+In Detect, Polling and Configuration the TS1 and TS2 reports of every lane count. In L0, L0s, L1,
+Recovery and Recovery equalization only those of the link's lanes count. A lane belongs to the
+link once it has reported a TS with a link number (not PAD) since the tracker last entered Detect,
+Polling or Configuration, counting the reports of the cycle that entered that state and of the
+cycle being evaluated. EIOS, FTS, SDS and ``DATA`` reports and idle levels count from every lane
+in every state.
+
 .. list-table::
    :header-rows: 1
 
@@ -619,36 +626,43 @@ TS2 throughout. Modified sets occur only at 8b/10b, where EC is not used.
    * - Polling
      - a TS with a link number
      - Configuration
-   * - Polling, Configuration
+   * - Polling
      - all 16 lanes in electrical idle
      - Detect
    * - Configuration
      - an SDS, or ``DATA``
      - L0
+   * - Configuration
+     - all 16 lanes in electrical idle
+     - Detect
    * - L0, L0s, L1
      - a TS with PAD link number
      - Polling
-   * - L0
-     - all 16 lanes in electrical idle
-     - Detect
    * - L0
      - a TS1
      - Recovery
    * - L0
      - an EIOS
      - L0s
+   * - L0
+     - all 16 lanes in electrical idle
+     - Detect
    * - Recovery, Recovery equalization
      - a TS with PAD link number or PAD lane number
      - Configuration
    * - Recovery
-     - a TS1 with valid fields at 8 GT/s or above while an equalization is pending
+     - a TS1 with valid fields at 8 GT/s or above that can open a phase, while an equalization is
+       pending
      - Recovery equalization, phase = EC
    * - Recovery
      - an SDS, or ``DATA``
      - L0
    * - Recovery equalization
-     - a TS1 with valid fields and EC different from the phase
+     - a TS1 with valid fields and EC above the phase
      - Recovery equalization, phase = EC
+   * - Recovery equalization
+     - a TS1 with valid fields and EC 00b that cannot open phase 0
+     - Recovery
    * - Recovery equalization
      - a TS2
      - Recovery
@@ -656,25 +670,49 @@ TS2 throughout. Modified sets occur only at 8b/10b, where EC is not used.
      - an SDS
      - L0
    * - L0s
-     - the other direction's tracker is in L0s or L1
-     - L1
-   * - L0s, L1
      - an FTS or an SDS
      - L0
+   * - L0s
+     - a TS1 while the two directions' idle periods overlap
+     - L1
    * - L0s, L1
      - a TS1
+     - Recovery
+   * - L1
+     - a TS2
      - Recovery
 
 Each tracker sees the other direction's state three cycles after it changes.
 
 A port sends PAD link numbers only in Polling and Configuration, and it reaches them from L0, L0s
-or L1 only through Detect. A TS with a PAD link number in these states therefore starts a new
-training at Polling. From Recovery a port can enter Configuration directly, and the tracker
-follows it on a TS with a PAD link or lane number. Detect is entered from L0, as from Polling and
-Configuration, when every lane goes to electrical idle, but not from L0s, L1 or Recovery, where idle
-lanes are normal. A link that goes down after an EIOS, or in L0s, L1 or Recovery, therefore shows
-no Detect. The records of its next training begin with Polling, or with Configuration when the
-tracker was in Recovery.
+or L1 only through Detect. A TS with a PAD link number from a lane of the link in these states
+therefore starts a new training at Polling. From Recovery a port can enter Configuration directly,
+and the tracker follows it on a TS with a PAD link or lane number. A lane that is not part of the
+link, such as one that still sends TS1 sets with PAD link and lane numbers on its own, moves the
+tracker in none of these states.
+
+Detect is entered from L0, as from Polling and Configuration, when every lane goes to electrical
+idle, but not from L0s, L1 or Recovery, where idle lanes are normal. A set reported in the same
+cycle comes first, so an EIOS in the word of the cycle in which ``lane_eidle`` rises enters L0s,
+and the idle period that follows it is L0s. A link that goes down after an EIOS, or in L0s, L1 or
+Recovery, therefore shows no Detect. The records of its next training begin with Polling, or with
+Configuration when the tracker was in Recovery.
+
+EC 00b is sent in every state other than Recovery equalization and Loopback, and within
+equalization only by the upstream port in its phase 0. In the upstream tracker (``u_link_up``) a
+TS1 with EC 00b therefore opens or keeps phase 0 while the downstream tracker is in Recovery
+equalization. Everywhere else a TS1 with EC 00b opens no phase and, in Recovery equalization,
+returns to Recovery, as a port does when it leaves its last phase for Recovery.RcvrLock. Any other
+EC opens a phase. The phases of one equalization only advance, so a TS1 whose EC is below the
+phase and not 00b changes nothing (a lane may still send the previous phase while skewed).
+
+In L0s each transmitter sends an EIOS and goes idle on its own and leaves with FTS sets, while L1
+is entered by both directions and always left through Recovery. The physical layer cannot tell L1
+from two L0s periods at the same time until the exit. The idle periods of the two directions
+overlap when the other direction's tracker has been seen in L0s or L1 during this direction's L0s
+period and has not been seen back in L0 since. A direction that leaves such an overlap with a TS1
+writes L1 on that TS1 and Recovery on its next TS1 or TS2. A direction that leaves it with FTS
+sets writes L0, so two L0s periods at the same time read as L0s in both directions.
 
 Where several lanes report in one cycle, the lowest-numbered lane whose report satisfies a
 condition supplies EC and the rate. The link rate is the rate of the lowest-numbered lane that

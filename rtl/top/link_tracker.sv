@@ -3,7 +3,8 @@
 module link_tracker
   import ltssm_pkg::*;
 #(
-  parameter logic [5:0] SOURCE = 6'd32
+  parameter logic [5:0] SOURCE = 6'd32,
+  parameter bit UPSTREAM = 1'b0
 ) (
   input  logic         line_clk,
   input  logic         reset,
@@ -47,6 +48,7 @@ module link_tracker
 
   // reports of one cycle
   logic        pad_ts_any;
+  logic        pad_link_ts_any;
   logic        pad_number_ts_any;
   logic        link_ts_any;
   logic        ts1_any;
@@ -60,11 +62,15 @@ module link_tracker
   logic [2:0]  report_rate;
   logic        fast_ts1_any;
   logic [1:0]  fast_ts1_ec;
+  logic        fast_coded_any;
+  logic [1:0]  fast_coded_ec;
   logic [15:0] ts1_fields;
   logic [31:0] ts1_ec;
   logic [15:0] ts2_lane;
   logic [15:0] lane_zero;
   logic [15:0] lane_idle;
+  logic [15:0] link_ts_lanes;
+  logic [15:0] linked;
 
   // state
   logic [3:0]  state_next;
@@ -72,9 +78,15 @@ module link_tracker
   logic        rate_change;
   logic        eq_pending;
   logic        eq_pending_now;
-  logic        phase_differs_any;
-  logic [1:0]  phase_differs_ec;
+  logic        phase_above_any;
+  logic [1:0]  phase_above_ec;
+  logic        ec_zero_any;
+  logic        phase_zero_allowed;
+  logic        entering_eq;
+  logic [1:0]  entering_eq_ec;
   logic        other_low_power;
+  logic        shared;
+  logic        shared_now;
   logic        entering_l0s;
   logic        entering_l1;
   logic        other_later;
@@ -150,30 +162,42 @@ module link_tracker
     logic [15:0] eios;
     logic [15:0] fts;
     logic [15:0] fast_ts1;
+    logic [15:0] pad_link_ts;
     logic [15:0] ts1_with_fields;
     logic [15:0] ts2_with_lane;
+    logic        in_link;
+    logic        coded_found;
+    logic [1:0]  first_coded_ec;
 
     rate_found = 1'b0;
     fast_found = 1'b0;
+    coded_found = 1'b0;
     first_rate = '0;
     first_fast_ec = '0;
+    first_coded_ec = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       kind = kind_q[4*lane +: 4];
       rate = rate_q[3*lane +: 3];
       is_ts1 = valid_q[lane] && kind == FEED_TS1;
       is_ts2 = valid_q[lane] && kind == FEED_TS2;
       ts_fields = (is_ts1 || is_ts2) && fields_valid_q[lane];
-      pad_ts[lane] = ts_fields && link_pad_q[lane];
-      pad_number_ts[lane] = ts_fields
-        && (link_pad_q[lane] || lane_number_q[5*lane +: 5] == LANE_NUMBER_PAD);
       link_ts[lane] = ts_fields && !link_pad_q[lane];
-      ts1[lane] = is_ts1;
-      ts2[lane] = is_ts2;
+      pad_ts[lane] = ts_fields && link_pad_q[lane];
+
+      // Take the sets that decide the states after Configuration only from lanes of the link, so
+      // that a lane outside it, still training on its own, holds the width open and nothing else.
+      // The link's lanes of this report and of the one before are not in the register yet.
+      in_link = linked[lane] || link_ts_lanes[lane] || link_ts[lane];
+      pad_link_ts[lane] = pad_ts[lane] && in_link;
+      pad_number_ts[lane] = ts_fields && in_link
+        && (link_pad_q[lane] || lane_number_q[5*lane +: 5] == LANE_NUMBER_PAD);
+      ts1[lane] = is_ts1 && in_link;
+      ts2[lane] = is_ts2 && in_link;
       sds[lane] = valid_q[lane] && kind == FEED_SDS;
       data[lane] = valid_q[lane] && kind == FEED_DATA;
       eios[lane] = valid_q[lane] && kind == FEED_EIOS;
       fts[lane] = valid_q[lane] && kind == FEED_FTS;
-      ts1_with_fields[lane] = is_ts1 && fields_valid_q[lane];
+      ts1_with_fields[lane] = is_ts1 && fields_valid_q[lane] && in_link;
       fast_ts1[lane] = ts1_with_fields[lane] && rate >= RATE_8G;
       ts2_with_lane[lane] = is_ts2 && fields_valid_q[lane]
         && lane_number_q[5*lane +: 5] != LANE_NUMBER_PAD;
@@ -187,10 +211,15 @@ module link_tracker
         fast_found = 1'b1;
         first_fast_ec = ec_q[2*lane +: 2];
       end
+      if (fast_ts1[lane] && ec_q[2*lane +: 2] != 2'd0) begin
+        coded_found = 1'b1;
+        first_coded_ec = ec_q[2*lane +: 2];
+      end
     end
 
     if (reset) begin
       pad_ts_any <= 1'b0;
+      pad_link_ts_any <= 1'b0;
       pad_number_ts_any <= 1'b0;
       link_ts_any <= 1'b0;
       ts1_any <= 1'b0;
@@ -202,11 +231,14 @@ module link_tracker
       all_idle <= 1'b0;
       report_rate_valid <= 1'b0;
       fast_ts1_any <= 1'b0;
+      fast_coded_any <= 1'b0;
       ts1_fields <= '0;
       ts2_lane <= '0;
       lane_idle <= '0;
+      link_ts_lanes <= '0;
     end else begin
       pad_ts_any <= |pad_ts;
+      pad_link_ts_any <= |pad_link_ts;
       pad_number_ts_any <= |pad_number_ts;
       link_ts_any <= |link_ts;
       ts1_any <= |ts1;
@@ -218,34 +250,48 @@ module link_tracker
       all_idle <= &idle_q;
       report_rate_valid <= rate_found;
       fast_ts1_any <= fast_found;
+      fast_coded_any <= coded_found;
       ts1_fields <= ts1_with_fields;
       ts2_lane <= ts2_with_lane;
       lane_idle <= idle_q;
+      link_ts_lanes <= link_ts;
     end
     report_rate <= first_rate;
     fast_ts1_ec <= first_fast_ec;
+    fast_coded_ec <= first_coded_ec;
     ts1_ec <= ec_q;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_zero[lane] <= lane_number_q[5*lane +: 5] == 5'd0;
     end
   end
 
-  // Find the lowest lane whose TS1 asks for another phase
+  // Find the lowest lane whose TS1 asks for a later phase
   always_comb begin
-    phase_differs_any = 1'b0;
-    phase_differs_ec = '0;
+    phase_above_any = 1'b0;
+    phase_above_ec = '0;
+    ec_zero_any = 1'b0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (ts1_fields[lane] && ts1_ec[2*lane +: 2] != eq_phase) begin
-        phase_differs_any = 1'b1;
-        phase_differs_ec = ts1_ec[2*lane +: 2];
+      if (ts1_fields[lane] && ts1_ec[2*lane +: 2] > eq_phase) begin
+        phase_above_any = 1'b1;
+        phase_above_ec = ts1_ec[2*lane +: 2];
+      end
+      if (ts1_fields[lane] && ts1_ec[2*lane +: 2] == 2'd0) begin
+        ec_zero_any = 1'b1;
       end
     end
   end
+
+  // EC 00b is phase 0 only for the upstream port, while the downstream port equalizes. Elsewhere
+  // it is sent outside equalization, so it ends the phases.
+  assign phase_zero_allowed = UPSTREAM && other_state == LINK_RECOVERY_EQ;
+  assign entering_eq = phase_zero_allowed ? fast_ts1_any : fast_coded_any;
+  assign entering_eq_ec = phase_zero_allowed ? fast_ts1_ec : fast_coded_ec;
 
   assign rate_change = report_rate_valid && report_rate != link_rate;
   assign eq_pending_now = eq_pending
     || (state == LINK_RECOVERY && rate_change && report_rate >= RATE_8G);
   assign other_low_power = other_state == LINK_L0S || other_state == LINK_L1;
+  assign shared_now = shared || other_low_power;
 
   // Pick the transition, first row that holds
   always_comb begin
@@ -267,29 +313,29 @@ module link_tracker
         end
       end
       LINK_CONFIGURATION: begin
-        if (all_idle) begin
-          state_next = LINK_DETECT;
-        end else if (sds_any || data_any) begin
+        if (sds_any || data_any) begin
           state_next = LINK_L0;
+        end else if (all_idle) begin
+          state_next = LINK_DETECT;
         end
       end
       LINK_L0: begin
-        if (pad_ts_any) begin
+        if (pad_link_ts_any) begin
           state_next = LINK_POLLING;
-        end else if (all_idle) begin
-          state_next = LINK_DETECT;
         end else if (ts1_any) begin
           state_next = LINK_RECOVERY;
         end else if (eios_any) begin
           state_next = LINK_L0S;
+        end else if (all_idle) begin
+          state_next = LINK_DETECT;
         end
       end
       LINK_RECOVERY: begin
         if (pad_number_ts_any) begin
           state_next = LINK_CONFIGURATION;
-        end else if (fast_ts1_any && eq_pending_now) begin
+        end else if (entering_eq && eq_pending_now) begin
           state_next = LINK_RECOVERY_EQ;
-          phase_next = fast_ts1_ec;
+          phase_next = entering_eq_ec;
         end else if (sds_any || data_any) begin
           state_next = LINK_L0;
         end
@@ -297,8 +343,10 @@ module link_tracker
       LINK_RECOVERY_EQ: begin
         if (pad_number_ts_any) begin
           state_next = LINK_CONFIGURATION;
-        end else if (phase_differs_any) begin
-          phase_next = phase_differs_ec;
+        end else if (phase_above_any) begin
+          phase_next = phase_above_ec;
+        end else if (ec_zero_any && !phase_zero_allowed) begin
+          state_next = LINK_RECOVERY;
         end else if (ts2_any) begin
           state_next = LINK_RECOVERY;
         end else if (sds_any) begin
@@ -306,22 +354,20 @@ module link_tracker
         end
       end
       LINK_L0S: begin
-        if (pad_ts_any) begin
+        if (pad_link_ts_any) begin
           state_next = LINK_POLLING;
-        end else if (other_low_power) begin
-          state_next = LINK_L1;
         end else if (fts_any || sds_any) begin
           state_next = LINK_L0;
+        end else if (ts1_any && shared_now) begin
+          state_next = LINK_L1;
         end else if (ts1_any) begin
           state_next = LINK_RECOVERY;
         end
       end
       LINK_L1: begin
-        if (pad_ts_any) begin
+        if (pad_link_ts_any) begin
           state_next = LINK_POLLING;
-        end else if (fts_any || sds_any) begin
-          state_next = LINK_L0;
-        end else if (ts1_any) begin
+        end else if (ts1_any || ts2_any) begin
           state_next = LINK_RECOVERY;
         end
       end
@@ -360,8 +406,9 @@ module link_tracker
   // Entries into L0s and L1 are decoded from the state and the registered flags alone, repeating
   // the rows of the table that come first. Decoding them through state_next put the whole table in
   // front of the 64 stamp registers' load enable.
-  assign entering_l0s = state == LINK_L0 && !pad_ts_any && !all_idle && !ts1_any && eios_any;
-  assign entering_l1 = state == LINK_L0S && !pad_ts_any && other_low_power;
+  assign entering_l0s = state == LINK_L0 && !pad_link_ts_any && !ts1_any && eios_any;
+  assign entering_l1 = state == LINK_L0S && !pad_link_ts_any && !fts_any && !sds_any && ts1_any
+    && shared_now;
   assign other_later = other_l0s_stamp > l0s_stamp;
   assign change_stamp = (entering_l1 && other_later) ? other_l0s_stamp
     : entering_l1 ? l0s_stamp
@@ -379,6 +426,8 @@ module link_tracker
       width_open <= 1'b0;
       lane_mask <= '0;
       mask_zero <= '0;
+      linked <= '0;
+      shared <= 1'b0;
       change_q <= 1'b0;
     end else begin
       state <= state_next;
@@ -391,6 +440,8 @@ module link_tracker
       end else begin
         eq_pending <= eq_pending_now;
       end
+      linked <= width_restart ? link_ts_lanes : linked | link_ts_lanes;
+      shared <= state == LINK_L0S && (other_low_power || shared && other_state != LINK_L0);
       if (width_restart) begin
         collected <= entering_configuration ? ts2_lane : '0;
         collected_zero <= collected_zero_next;

@@ -602,7 +602,8 @@ module ltssm_top
   );
 
   link_tracker #(
-    .SOURCE(6'd33)
+    .SOURCE(6'd33),
+    .UPSTREAM(1'b1)
   ) u_link_up (
     .line_clk(line_clk),
     .reset(unit_reset[UNIT_LINK_UP]),
