@@ -110,6 +110,77 @@ On the merged RTL every bench group passes: `workload`, `training,cxl,retrain`, 
 outside an x1 link sends a TS1 with a PAD link number in Recovery, which now enters Configuration
 and clears the width. A single lane outside the link can so restart the link's state and width.
 
+Four faults of the link trackers (second set)
+----------------------------------------------
+
+Four more faults of ``link_tracker`` and of the specification's table were repaired on the frozen
+RTL of `f7b91de` before its top was laid out again (RTL `ebac4f9`, frozen again at `92308da`).
+The tile did not change. Each has a run that fails on the trackers of `9db1b8b` by its own
+expectation and passes on the repaired ones. The model was brought to the same rule, and now sees
+the other direction's state and L0s stamp three cycles late, as the specification says (it saw
+them one cycle late). The lines below are from `-O0` builds of the same sources.
+
+An L0s entry in the idle word. With ``lane_eidle`` sampled high at the edge of the EIOS word, the
+row "all 16 lanes in electrical idle" came before the EIOS row in L0, so the tracker wrote Detect
+with width 0 and stayed there through the FTS exit. Run `l0s_idle_word`:
+
+.. code-block:: text
+
+   ERROR l0s_idle_word: downstream link went through states 1230, expected 12363
+
+A set of the cycle now comes first: in L0 a TS1 and an EIOS are tested before all lanes idle, and
+in Configuration an SDS or ``DATA`` before it.
+
+A lane outside the link (review row Z5). A lane sending TS1 sets with PAD link and lane numbers
+took the tracker from L0 to Polling and, in Recovery, to Configuration. Run `lane_outside_link`:
+
+.. code-block:: text
+
+   ERROR lane_outside_link, L0: downstream link went through states 123123, expected 12343
+   ERROR lane_outside_link, Recovery: downstream link went through states 423, expected 43
+
+In L0, L0s, L1, Recovery and Recovery equalization the TS1 and TS2 reports now count only from the
+link's lanes, those that have reported a TS with a link number since the tracker last entered
+Detect, Polling or Configuration. Two older runs changed outcome with this rule and were not changed: in `width_reset` and
+in case Y1 of `width_line_reset` lanes still searching for their seed after a line reset send TS1
+sets without valid fields. They are not lanes of the link yet, so the Recovery record now comes
+with the first TS1 of a lane of the link (stamps 817 and 201 against 805 and 200).
+
+EC 00b outside equalization (review row Z6). A TS1 with EC 00b after phase 3, or after a rate
+change back to an equalized rate, opened phase 0. Run `eq_exit`:
+
+.. code-block:: text
+
+   ERROR eq_exit, downstream: link 32 went through states 1 2 3 4 5.1 5.2 5.3 5.0 4 3 4 5.1 5.2 5.3 5.0 4 3 4 5.0 4 3, expected 1 2 3 4 5.1 5.2 5.3 4 3 4 5.1 5.2 5.3 4 3 4 3
+   ERROR eq_exit, upstream phase 0: link 33 went through states 4 5.0 5.1 5.2 5.3 5.0 4 3, expected 4 4 5.0 5.1 5.2 5.3 4 3
+
+EC 00b now opens or keeps phase 0 only in the upstream tracker while the downstream tracker is in
+Recovery equalization. Elsewhere it opens no phase and ends the phases. An EC below the phase and
+not 00b changes nothing. Every existing run with a speed change (`workload`, `training`, `cxl`,
+`skp`, `line_reset`, `polarity`) sent EC 00b after phase 3 and expected phase 0 through the model.
+They now expect Recovery and pass unchanged against the repaired model.
+
+Two L0s periods at once (review row Z7). The tracker entered L1 as soon as it saw the other
+direction in L0s and then left L1 to L0 on FTS sets. Run `shared_l0s`:
+
+.. code-block:: text
+
+   ERROR shared_l0s, downstream: link 32 went through states 1 2 3 6 7 3, expected 1 2 3 6 3
+   ERROR shared_l0s, upstream: link 33 went through states 1 2 3 . 7 3, expected 1 2 3 6 3
+
+Both trackers now stay in L0s. A direction that leaves an idle period shared with the other
+direction with a TS1 writes L1, with the later of the two L0s stamps, and Recovery on its next
+TS1 or TS2. The second part of the run, a true L1 left through Recovery, reads ``6 7 4 3`` in both
+directions with the L1 record at the later L0s stamp.
+
+On the repaired RTL every run passes alone and in its group. The new runs take 0.1 to 0.7 s and
+the longest group, `line_reset,width_reset,width_line_reset,eq_exit`, 4.7 s.
+
+Two weaknesses stay. The link rate and a pending equalization still come from every lane, and no
+run puts a lane outside the link at another rate. The shared idle period stays marked while the
+other direction goes from L0s to Recovery, so a TS1 in that window writes L1 although the other
+direction may be active again. No run covers it.
+
 Changed-logic mutants
 ---------------------
 
