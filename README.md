@@ -37,7 +37,7 @@ rebuilt from its floorplan with it. The top is not signed off.
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 | 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
-| 1.3 | in progress | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min (runs/release-1.3.rst) |
+| 1.3 | in progress | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3; an EIOS in the word of a rising `lane_eidle` read as Detect; a lane outside the link, a TS1 with EC 00b outside equalization and two L0s periods at once, review rows Z5 to Z7) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min; the power grid's halo over the tiles 0.9 um, since with 1.0 um 66 of 160 VDD straps stopped one rail short of the spine's lowest row and the top dropped 1.95% on VDD against its 1.8% share (runs/release-1.3.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. Release
@@ -75,8 +75,19 @@ testbench and model, which this release changed. The RTL is frozen again on rele
   Detect, Polling or Configuration clears the width. The width is decided when every lane out of
   electrical idle is numbered, with the reports of the cycle that enters Configuration (runs
   `retrain`, `width_line_reset`).
+- Link trackers, second set: a set reported in the cycle comes before all lanes idle (an EIOS in
+  the word of a rising `lane_eidle` enters L0s, not Detect); after Configuration the TS1 and TS2
+  reports count only from the link's lanes, so a lane outside the link only holds the width open
+  (review row Z5); EC 00b opens phase 0 only in the upstream tracker while the downstream one
+  equalizes, and otherwise ends the phases (Z6); two L0s periods at once stay L0s, and L1 is
+  written when a shared idle period is left with a TS1 (Z7). Runs `l0s_idle_word`,
+  `lane_outside_link`, `eq_exit` and `shared_l0s`, each seen to fail on the trackers before the
+  repair (runs/repairs-1.3.rst). The RTL is frozen again on these repairs at `92308da`.
 - Constraints: wires from `fabric_clk` to `line_clk` are bounded to one line period, since the held
   configuration is captured two line cycles after the request is sampled.
+- Top floorplan: the power grid's halo over the tiles is 0.9 um, so that every VDD strap over a
+  tile reaches the spine's lowest rail; with 1.0 um 66 of 160 stopped one rail short and the first
+  top of `f7b91de` dropped 1.95% on VDD against its 1.8% share (runs/release-1.3.rst).
 - `make check-tile-lockstep` compares the tile with release 1.2's tile carrying the aligner and
   merge queue repairs (`make tile-repairs-patch`); `make check-changed-logic` names the repaired
   tracker's width logic in its four width mutants.
@@ -252,18 +263,15 @@ lists them.
 - The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases, over
   that release's 15 ps allowance; release 1.3's ECO stage allows 20 ps, which `make
   views-optimism` must confirm on its final databases.
-- Review rows Z5 to Z7 (doc/design_review.rst), from the review of the repairs: a lane outside
-  the link that sends PAD sets takes the trackers out of L0; a TS1 with EC 00b outside
-  equalization reads as phase 0; both directions in L0s at once read as L1. Row Z8 was a
-  wording fault of the merge queue's loss rule, fixed in the text.
 - Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
   all-zero registers, and the aligner's 16-offset option, which no configuration builds, fails
   the bench at 32 GT/s.
-- The trackers follow a PAD set from any lane, so a lane outside the link that sends a TS1 with a
-  PAD link number restarts the link's state and width (bench run `fields`, review row Z5). A lane
-  out of electrical idle that is never numbered keeps the width open, and a link that goes down
-  in Recovery shows Configuration, not Polling, on its next training (specification, Link
-  trackers).
+- A lane out of electrical idle that is never numbered keeps the width open, and a link that goes
+  down in Recovery shows Configuration, not Polling, on its next training (specification, Link
+  trackers). The link rate and a pending equalization still come from every lane, a lane outside
+  the link included, and no run puts such a lane at another rate. A shared idle period stays
+  marked while the other direction goes from L0s to Recovery, so a TS1 in that window writes L1
+  although the other direction may be active again; no run covers it (runs/repairs-1.3.rst).
 - The configuration crossing's new bound of one line period is not yet timed on a routed top.
 - The patch rounds (route only changed nets) stay off; each repair and ECO round routes the whole
   die in about 36 minutes (runs/release-1.1.rst).
