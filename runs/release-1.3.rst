@@ -453,6 +453,20 @@ tile 3. ``flow/ltssm_top.tcl`` now sets the halo to 0.9 um. The rows still start
 row cut snaps to whole rows, and 308 rows start below 84 um in both floorplans), and in the new
 floorplan all 160 VDD and all 160 VSS straps come down below the second rail.
 
+A second top of ``f7b91de`` was built at ``7dc5087`` with the 0.9 um halo to GDS (tree stage
+143 s, route 3,581 s, repair 3,218 s in one round, ECO 3,480 s in one round of 64 hold buffers;
+after it setup +16.6 ps at SS and hold +4.0 ps at FF in the flow's timing). Sign-off's ``ir``
+check alone on it (``signoff run --only ir``, no sign-off) gives:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 493 s
+   drop/VDD  0.63714 % (at most 1.8), 4.46 mV at clkbuf_leaf_21_clk_trunk_tap4_out (435.402, 102.33)
+   drop/VSS  0.55943 % (at most 1.8), 3.92 mV at clkbuf_0_u_record_arbiter/g_node[7].u_node.head_clock (678.78, 90.18)
+
+That top was not signed off, since the link trackers were repaired again before it could be
+(runs/repairs-1.3.rst), and no other check was run on it.
+
 What was not run
 ----------------
 
