@@ -176,6 +176,24 @@ directions with the L1 record at the later L0s stamp.
 On the repaired RTL every run passes alone and in its group. The new runs take 0.1 to 0.7 s and
 the longest group, `line_reset,width_reset,width_line_reset,eq_exit`, 4.7 s.
 
+`make check-changed-logic` gained seven mutants of the repaired rows. Its first run killed 25 of
+26:
+
+.. code-block:: text
+
+   check_changed_logic: mutant 25 shared_at_exit_only SURVIVED (shared_l0s power)
+   check_changed_logic: FAIL (25 of 26 mutants killed, 3 of 3 new runs fail on release 1.1)
+
+The mutant takes the overlap only from the other direction's present state. In both L1 exits of
+`shared_l0s` and `power` the second direction's first TS1 still saw the other in L1. `shared_l0s`
+gained a fourth part, in which the downstream direction leaves L1 with TS1 sets and stays in
+Recovery while the upstream direction leaves 60 cycles later. With the mutant the upstream walk
+reads ``6 4 3`` where ``6 7 4 3`` is expected:
+
+.. code-block:: text
+
+   ERROR shared_l0s, upstream L1 left later: link 33 went through states 6 4 3, expected 6 7 4 3
+
 Two weaknesses stay. The link rate and a pending equalization still come from every lane, and no
 run puts a lane outside the link at another rate. The shared idle period stays marked while the
 other direction goes from L0s to Recovery, so a TS1 in that window writes L1 although the other

@@ -112,3 +112,5 @@ release-1.3-tile,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,signoff run --releas
 record-1.3-top-halo1,ltssm_top,signoff,11.5,0.0,4.5,0,0,5388.8,top of f7b91de with the grid halo of 1.0 um: ECO rounds 2384/2100/1972 s (75+1/4/8 cells); signoff run -j 11 --record: SIGNOFF FAIL 28 passed; ir VDD 1.9469% against 1.8 at a clock buffer in the spine's lowest row over tile 3 (66 of 160 VDD M5 straps over the tiles stopped one rail up); figures not committed; mean arrival 305.1 ps SS; port skew 26.0 ps; power 124.63 mW
 checks-1.3-top-halo1,ltssm_top,final,12.2,0.0,4.5,,,,on that build: make flat-timing PASS (func SS +12.2/FF hold +4.5 ps; tiles' registers 39.8 ps after the spine's at SS); configuration crossing fabric_clk to line_clk worst slack 814.6 ps at SS; make views-optimism PASS (into the tiles up to 13.6 ps against 20); scan-shift PASS; clock census both levels PASS; check-targets FAIL 3 of 51 (tile offset 39.8 ps; tile and top power above release 1.2's) and make signoff not run; check-tile-lockstep and check-changed-logic PASS
 ci-clean-clone-2cb996e,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the second top's route stage and the first top's checks: 15 passed and 0 open in 2532 s
+ir-1.3-top-halo09,ltssm_top,signoff,16.6,0.0,4.0,,,,second top of f7b91de at 7dc5087 with the grid halo of 0.9 um: route 3581 s; repair 3218 s in one round; ECO 3480 s in one round (64 hold buffers); signoff run --only ir (no sign-off): PASS VDD 0.637% and VSS 0.559% against 1.8; not signed off since the trackers were repaired again
+ci-clean-clone-f981f82,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the third top's repair and ECO stages: 14 passed and 1 failed in 4114 s; changed-logic FAIL on one surviving mutant (shared_at_exit_only) of the new tracker rows, killed after shared_l0s gained a fourth part (make check-changed-logic on d24dd36: 26 of 26)
