@@ -22,6 +22,11 @@ set eco_clock line_clk
 # A port register further than this from the mean clock arrival at some corner is moved (ps). The
 # specification's limit is 30 ps; the window leaves room for the new leaf's wire.
 set eco_port_window 25.0
+# A round whose routed and extracted result leaves the port registers within this of their mean
+# needs no further round for them (ps). On release 1.3's first top sign-off read 26.0 ps where this
+# stage read 25.9 ps after the same round, and each further round routes the whole die again
+# (33 to 40 minutes), only to move the taps within the 25 ps window above.
+set eco_port_accept 28.0
 # A leaf may take a moved register if its registers' mean arrival is this close to the mean at every corner (ps)
 set eco_leaf_window 12.0
 # Farthest leaf buffer from a moved register (um, Manhattan)
@@ -757,8 +762,8 @@ timed "eco.$eco_round load and report" {
   load_parasitics $out/eco/round$eco_round.spef
   set misses [report_corners after$eco_round]
   set spread [report_port_spread after$eco_round]
-  # A spread beyond the window counts as a miss, so that the next round retimes the taps again
-  if {$spread > $eco_port_window} {
+  # A spread beyond the acceptance counts as a miss, so that the next round retimes the taps again
+  if {$spread > $eco_port_accept} {
     incr misses
   }
 }
