@@ -114,3 +114,5 @@ checks-1.3-top-halo1,ltssm_top,final,12.2,0.0,4.5,,,,on that build: make flat-ti
 ci-clean-clone-2cb996e,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the second top's route stage and the first top's checks: 15 passed and 0 open in 2532 s
 ir-1.3-top-halo09,ltssm_top,signoff,16.6,0.0,4.0,,,,second top of f7b91de at 7dc5087 with the grid halo of 0.9 um: route 3581 s; repair 3218 s in one round; ECO 3480 s in one round (64 hold buffers); signoff run --only ir (no sign-off): PASS VDD 0.637% and VSS 0.559% against 1.8; not signed off since the trackers were repaired again
 ci-clean-clone-f981f82,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the third top's repair and ECO stages: 14 passed and 1 failed in 4114 s; changed-logic FAIL on one surviving mutant (shared_at_exit_only) of the new tracker rows, killed after shared_l0s gained a fourth part (make check-changed-logic on d24dd36: 26 of 26)
+ci-clean-clone-87f017d,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the tile's route stage: 15 passed and 0 open in 2958 s
+record-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile rebuilt from an empty build at 87f017d (route 3532 s on 12 threads): same cell area and wire length as the recorded tile of f7b91de; signoff run --record -j 3: SIGNOFF PASS 27 passed in 2447 s; mutants 29 of 30 (survivor 27); power 13.227 mW and bench_cycles 3966 against 13.097 mW and 3971, since the bench's new top runs change the activity window

@@ -1,5 +1,5 @@
 name,figure,value
-ltssm_tile,bench_cycles,3971
+ltssm_tile,bench_cycles,3966
 ltssm_tile,bench_peak_cycles,3014
 ltssm_tile,bench_peak_end_ns,3522
 ltssm_tile,bench_peak_records,3014
@@ -15,7 +15,7 @@ ltssm_tile,excepted_endpoints,0
 ltssm_tile,exceptions,4
 ltssm_tile,hold_slack_ns,0.008755
 ltssm_tile,period_ns,1
-ltssm_tile,power_mw,13.0965
+ltssm_tile,power_mw,13.2266
 ltssm_tile,setup_slack_ns,0.054833
 ltssm_tile,synth_cells,32184
 ltssm_tile,timed_endpoints,25564
