@@ -467,13 +467,126 @@ check alone on it (``signoff run --only ir``, no sign-off) gives:
 That top was not signed off, since the link trackers were repaired again before it could be
 (runs/repairs-1.3.rst), and no other check was run on it.
 
+Third top: the repaired trackers, built from an empty folder
+------------------------------------------------------------
+
+The RTL frozen at ``92308da`` (the second set of tracker repairs, runs/repairs-1.3.rst) was built
+at both levels from an empty ``build/`` at ``87f017d`` (``make finish-tile views-tile``, then
+``make finish-top views-top``, route, repair and ECO stages on 12 threads). The tile took 3,532 s
+to route and came out with the same cell area (4,995.8 um2), wire length (185,507 um) and sign-off
+slack as the tile of ``f7b91de``; its sign-off is in section Tile sign-off of the rebuilt tile
+below. The top's stage times: synthesis 32 s (27,918 cells, 27,422 on the first top), floorplan
+9 s, global placement 100 s, placement 25 s, tree 128 s, route 3,486 s, repair 2,991 s in one
+round, extraction 25 s, ECO 2,728 s in one round, finish 84 s, GDS 13 s and the three views 65
+to 74 s each: 2 h 44 min in all, of which the route, repair and ECO stages took 2 h 33 min.
+
+.. code-block:: text
+
+   trim: 1566 port registers, farthest 26.4 ps from the mean, squares beyond the aim 9472
+   trim clk_trunk_tap7: kept as it is
+   [INFO RSZ-0032] Inserted 1193 hold buffers.                  (tree stage)
+   [INFO RSZ-0032] Inserted 306 hold buffers.                   (route stage)
+   after1 SS: worst setup 36.2 ps, worst hold 15.1 ps           (repair stage, 37 hold buffers)
+   after1 FF: worst setup 208.4 ps, worst hold 1.1 ps
+   before FF: worst setup 208.4 ps, worst hold -9.0 ps          (ECO stage, 20 ps at the tiles' pins)
+   before: port registers at most 26.5 ps from the mean
+   [INFO RSZ-0032] Inserted 114 hold buffers.
+   ECO round 1: changed cells 115, clock nets changed 7
+   after1 SS: 1447 port registers, mean arrival 309.0 ps, farthest g_tile\[1\].u_lane_input/tile_data\[63\]_reg/CLK at -27.0 ps
+   after1: port registers at most 27.0 ps from the mean
+   ECO round 1: 0 corners or limits still missed
+   finish: cells 34526, utilization_pct 79.4, setup_slack_ps 35.9, hold_slack_ps 4.8
+
+The ECO stage now ends its rounds once the routed and extracted result leaves the port registers
+within 28 ps of their mean (``eco_port_accept`` in ``flow/eco_top.tcl``); its 25 ps window still
+decides which taps and registers move. On the first top sign-off read 26.0 ps where the stage
+read 25.9 ps after the same round. An earlier build of the same RTL and flow files but for this
+setting, in a session whose runs were ended before it finished, read the same first round (115
+changed cells, 27.0 ps), ran a second whole-die round of 2,115 s for a spread of 26.4 ps, and was
+in its third when its runs ended; none of its results was kept.
+
+Sign-off of the third top
+-------------------------
+
+``signoff run signoff/ltssm_top.toml -j 12 --record --out build/signoff/top`` on that build
+(1,859 s, beside the top's view and pin-table checks and the checks that read its results):
+
+.. code-block:: text
+
+   SIGNOFF PASS ltssm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   slack setup/func/SS 0.036179 ns (at least 0), record_ready to u_output_queue/entry_count[1]_reg/D
+   slack hold/func/FF 0.004824 ns (at least 0), u_up_status_relay/data_out[28]_reg/QN to u_line_control/status_held[60]_reg/D
+   clocks port_skew/func/SS/line_clk 0.027 ns (at most 0.05), g_tile[1].u_lane_input/tile_data[63]_reg/CLK at 0.282, mean 0.309
+   clocks slew/func/TT 30.036 ps (at most 60), g_tile[2].u_tile_time/data_out[63]_reg/CLK
+   ir drop/VDD 1.1073 % (at most 1.8), 7.75 mV at u_tile2 (257.469, 40.857)
+   ir drop/VSS 1.0001 % (at most 1.8), 7 mV at u_tile0 (50.109, 40.473)
+   power total 125.6 mW on the run test=workload, mode func, corner TT (clock 6.50 mW)
+   coverage lines 99.353 %, branches 98.915 %
+   mutants all 100 % (30 of 30), control 80 % (16 of 20, at least 70)
+
+Sign-off's port skew (27.0 ps) equals the ECO stage's figure after its round. The 23 figures went
+to ``runs/signoff.csv`` (27,910 synthesized cells, 5,459.5 um2, 444,539 um of wire). The worst
+drop now lies inside tiles 2 and 0, at 1.11% and 1.00% of the top's 1.8% share.
+
+The control set left four survivors. Survivor 93 inverts ``linked[lane] || link_ts_lanes[lane]``
+in the cone of the upstream tracker's ``ts1_fields``: it counts a TS1 from a lane outside the link
+in the equalization phases, which only a lane outside the link sending TS1 sets while the link
+equalizes at 8 GT/s or above would show; no run does that. Survivors 96 (``merge_queue.sv:178``,
+bit 0 of the constant in the fold count of tile 0's lane 3, slot 4), 102 (``os_classifier.sv:254``,
+``narrow_ts`` stuck at 1 in tile 5's lane 3) and 107 (``block_aligner.sv:217``, the zero-run test
+of tile 5's lane 2 stuck at 0) lie in tile logic that the top's draw reaches. No run was added for
+any of them in this build.
+
+The checks that read the build, each on this build's final databases and sign-off's files:
+
+.. code-block:: text
+
+   make check-floorplan-tile check-floorplan-top check-bumps   all passed
+   make check-views-tile check-views-top                        26 of 26 and 25 of 25 items pass
+   make check-pin-tables                                        doc/pins.rst matches the pin orders and views
+   make flat-timing                                             PASS: func SS setup +34.7 ps, FF hold +4.5 ps;
+                                                                tiles' registers 39.8 ps after the spine's at SS
+   make views-optimism                                          PASS: into the tiles up to 14.7 ps against 20 ps
+   make scan-shift                                              PASS
+   make clock-census-tile clock-census-top                      PASS: tile 1,835 hold buffers, top 3,306
+
+The configuration crossing's worst path from ``fabric_clk`` to ``line_clk``,
+``u_register_block/config_held[30]_reg`` to ``u_line_control/received[30]_reg``, arrives at
+131.3 ps and meets the one-line-period bound with 836.5 ps to spare at SS (flat timing's
+``func.SS.fabric_to_line.txt``).
+
+Tile sign-off of the rebuilt tile
+---------------------------------
+
+The tile of the empty build above, from the same RTL and flow files as the recorded tile of
+``f7b91de``, each run beside the top's stages:
+
+.. code-block:: text
+
+   signoff run signoff/ltssm_tile.toml -j 3 --record --out build/signoff/tile
+     SIGNOFF PASS ltssm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults, record (21 figures written to runs/signoff.csv; 2,447 s)
+   signoff run signoff/ltssm_tile.toml --release -j 3 --out build/signoff/release-tile
+     SIGNOFF PASS ltssm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults (record 23 of 23; 2,478 s)
+
+Cell area, wire length, slack and endpoints are those of the recorded tile. Two figures moved:
+the bench's cycle count from 3,971 to 3,966 and power at the peak window from 13.097 to
+13.227 mW. The bench changed after that record (the tracker repairs' runs and model), and the
+tile's activity is counted from the top's bench; which change moved the workload run by five
+cycles was not traced.
+The mutant check again left only survivor 27, 29 of 30 caught.
+
 What was not run
 ----------------
 
-- The top was not built with release 1.3's tile or flow past its tree stage, so the top's
-  figures, its repair and ECO rounds, the views' optimism, flat timing and the 5 hour target are
-  not measured. Release 1.3's record build and closing run are still to come.
-- The top was not signed off on release 1.3, and ``runs/signoff.csv`` holds release 1.2's rows.
+- ``make signoff`` from an empty ``build/`` was not run on release 1.3's files, so the 5 hour
+  target is not measured. The empty build above ran the same stages by hand: the flow's stages
+  took 3 h 51 min one after another (tile 67 min, top 164 min), the tile's sign-off ran beside
+  the top's flow, and the top's sign-off took 31 min after it, with the checks that read it about
+  10 min more; ``make signoff`` would order them the same way, which puts it near 4 h 35 min, an
+  estimate and not a run.
+- No run was added for the top's four control survivors (section Sign-off of the third top).
 - The 16-offset aligner (review row Z4) and random starts in the lockstep check (Z3) are open.
 
 Survivors of the repaired tile's mutant check

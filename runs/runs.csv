@@ -116,3 +116,6 @@ ir-1.3-top-halo09,ltssm_top,signoff,16.6,0.0,4.0,,,,second top of f7b91de at 7dc
 ci-clean-clone-f981f82,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the third top's repair and ECO stages: 14 passed and 1 failed in 4114 s; changed-logic FAIL on one surviving mutant (shared_at_exit_only) of the new tracker rows, killed after shared_l0s gained a fourth part (make check-changed-logic on d24dd36: 26 of 26)
 ci-clean-clone-87f017d,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the tile's route stage: 15 passed and 0 open in 2958 s
 record-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile rebuilt from an empty build at 87f017d (route 3532 s on 12 threads): same cell area and wire length as the recorded tile of f7b91de; signoff run --record -j 3: SIGNOFF PASS 27 passed in 2447 s; mutants 29 of 30 (survivor 27); power 13.227 mW and bench_cycles 3966 against 13.097 mW and 3971, since the bench's new top runs change the activity window
+build-1.3-top-87f017d,ltssm_top,final,35.9,0.0,4.8,,,,third top: RTL of 92308da built from an empty build at 87f017d; tree 128 s (tap7 kept; 1193 hold buffers); route 3486 s (306 hold buffers); repair 2991 s in one round (37); ECO 2728 s in one round (114 hold buffers; 7 clock nets; port registers 27.0 ps; ended by the 28 ps acceptance); finish 84 s; 34526 cells
+record-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --record -j 12 on the build of 87f017d: SIGNOFF PASS 29 passed in 1859 s; port skew 27.0 ps; mean arrival 309.0 ps at SS; IR VDD 1.107% VSS 1.000%; power 125.57 mW; coverage 99.35%/98.92%; mutants 30 of 30 and 16 of 20 in control (survivors 93 96 102 107)
+checks-1.3-top-87f017d,ltssm_top,final,34.7,0.0,4.5,,,,on that build: check-floorplan-tile/top and check-bumps PASS; check-views tile 26/26 and top 25/25; check-pin-tables PASS; flat-timing PASS (tiles' registers 39.8 ps after the spine's at SS); fabric_clk to line_clk worst slack 836.5 ps at SS; views-optimism PASS (into the tiles up to 14.7 ps against 20); scan-shift PASS; clock census both levels PASS (hold buffers tile 1835 top 3306); check-timestamp PASS

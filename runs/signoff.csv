@@ -20,7 +20,7 @@ ltssm_tile,setup_slack_ns,0.054833
 ltssm_tile,synth_cells,32184
 ltssm_tile,timed_endpoints,25564
 ltssm_tile,wire_length_um,185507
-ltssm_top,bench_cycles,3971
+ltssm_top,bench_cycles,3966
 ltssm_top,bench_peak_cycles,3014
 ltssm_top,bench_peak_end_ns,3522
 ltssm_top,bench_peak_records,3014
@@ -29,17 +29,17 @@ ltssm_top,bench_records_folded_past_255,0
 ltssm_top,bench_records_lost,0
 ltssm_top,bench_records_per_cycle,1
 ltssm_top,bench_relock_ns,17
-ltssm_top,cell_area_um2,5355.64
+ltssm_top,cell_area_um2,5459.54
 ltssm_top,core_area_um2,87716.9
 ltssm_top,die_area_um2,89798.5
 ltssm_top,excepted_endpoints,972
 ltssm_top,exceptions,14
-ltssm_top,hold_slack_ns,0.004853
+ltssm_top,hold_slack_ns,0.004824
 ltssm_top,max_delays_ns,3.5
 ltssm_top,multicycles,19
 ltssm_top,period_ns,1
-ltssm_top,power_mw,123.068
-ltssm_top,setup_slack_ns,0.051662
-ltssm_top,synth_cells,27138
-ltssm_top,timed_endpoints,38343
-ltssm_top,wire_length_um,439123
+ltssm_top,power_mw,125.573
+ltssm_top,setup_slack_ns,0.036179
+ltssm_top,synth_cells,27910
+ltssm_top,timed_endpoints,38507
+ltssm_top,wire_length_um,444539

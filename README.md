@@ -7,28 +7,30 @@ writes a 128-bit record for every change to the trace buffer controller, one rec
 It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`) under one top
 (`ltssm_top`), with an AHB-Lite register port on a 400 MHz fabric clock.
 
-![The routed top of release 1.2 (closing run of 9b9bc55), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
+![The routed top of release 1.3's RTL (build of 87f017d), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.2 is signed off at commit `9b9bc55`; release 1.3 is in progress and not
-signed off.** Release 1.2 classifies modified training sets as the base specification lays them
-out, reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`, and keeps the link width open
-after a line reset until every lane is numbered (review rows X1 to X3). One `make signoff
-SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55` said SIGNOFF PASS at both levels with the
-record compared, and `signoff run --release` passed at both levels on that build
-(runs/release-1.2.rst, Closing run). Release 1.3 so far takes the tile from 66.3% to 60.5% after
-placement in its frozen outline (59.5% before the repairs), builds a shorter tile tree and moves the top's tap trimming
-ahead of routing (runs/release-1.3.rst), and repairs five faults: a false lock at 32 GT/s on the
-tail of an EIEOS, the fold count of a set record with a pin record, the link trackers after a
-link down and after a line reset in mid-training, and the bound of the configuration crossing
-(runs/repairs-1.3.rst). Its RTL is frozen again on the repairs at `f7b91de`. The tile of that
-RTL is signed off: `signoff run --record` said SIGNOFF PASS and wrote its figures to
-`runs/signoff.csv`, and `signoff run --release` then said SIGNOFF PASS with the record compared
-(runs/runs.csv, rows record-1.3-tile and release-1.3-tile). The first top of that RTL passed every
-sign-off check but `ir`: VDD dropped 1.95% against the top's 1.8% at a clock buffer in the
-spine's lowest row, because 66 of the 160 VDD straps over the tiles stopped one rail short of
-that row (runs/release-1.3.rst, Sign-off of the first top and Top's lowest rail). The grid's halo
-over the tiles is now 0.9 um, with which every strap reaches the row, and the top is being
-rebuilt from its floorplan with it. The top is not signed off.
+**Status: release 1.2 is signed off at commit `9b9bc55`. Release 1.3's RTL, frozen at `92308da`,
+is signed off at both levels on one build from an empty `build/` at `87f017d`; release 1.3 has no
+release commit yet, since `make signoff` has not been run on its files and its record build's
+figures are the ones in `runs/signoff.csv`.** Release 1.2 classifies modified training sets as the
+base specification lays them out, reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`,
+and keeps the link width open after a line reset until every lane is numbered (review rows X1 to
+X3); one `make signoff SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55` said SIGNOFF PASS at
+both levels with the record compared (runs/release-1.2.rst, Closing run). Release 1.3 takes the
+tile from 66.3% to 60.5% after placement in its frozen outline, builds a shorter tile tree, moves
+the top's tap trimming ahead of routing and lowers the grid's halo over the tiles
+(runs/release-1.3.rst), and repairs nine faults: a false lock at 32 GT/s on the tail of an EIEOS,
+the fold count of a set record with a pin record, the link trackers after a link down and after a
+line reset in mid-training, the bound of the configuration crossing, and four faults of the link
+trackers' states (an EIOS in the word of a rising `lane_eidle`, a lane outside the link, EC 00b
+outside equalization, two L0s periods at once; runs/repairs-1.3.rst). On the build of `87f017d`
+(runs/release-1.3.rst, sections Third top, Sign-off of the third top and Tile sign-off of the
+rebuilt tile), `signoff run --record` said SIGNOFF PASS at the tile (27 passed) and at the top
+(29 passed) and wrote both rows of `runs/signoff.csv`, and `signoff run --release` said SIGNOFF
+PASS at the tile with the record compared (runs/runs.csv, rows record-1.3-tile-rebuilt,
+record-1.3-top and release-1.3-top). Open against the release's own targets: power at the peak
+window at both levels above release 1.2's, and the tiles' registers 39.8 ps after the spine's
+against 30 ps (Open items).
 
 ## Releases
 
@@ -37,7 +39,7 @@ rebuilt from its floorplan with it. The top is not signed off.
 | 1.0 | `f7ddcd7` (databases of `e81bb74`) | signed off at both levels (runs/top-eco.rst, runs/signoff-clean.rst) |
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 | 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
-| 1.3 | in progress | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3; an EIOS in the word of a rising `lane_eidle` read as Detect; a lane outside the link, a TS1 with EC 00b outside equalization and two L0s periods at once, review rows Z5 to Z7) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min; the power grid's halo over the tiles 0.9 um, since with 1.0 um 66 of 160 VDD straps stopped one rail short of the spine's lowest row and the top dropped 1.95% on VDD against its 1.8% share (runs/release-1.3.rst) |
+| 1.3 | in progress | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3; an EIOS in the word of a rising `lane_eidle` read as Detect; a lane outside the link, a TS1 with EC 00b outside equalization and two L0s periods at once, review rows Z5 to Z7) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min; the power grid's halo over the tiles 0.9 um, since with 1.0 um 66 of 160 VDD straps stopped one rail short of the spine's lowest row and the top dropped 1.95% on VDD against its 1.8% share; the top's ECO rounds end once the routed port registers lie within 28 ps of their mean, since sign-off read the stage's own figure within 0.1 ps and each further round routes the whole die again (runs/release-1.3.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. Release
@@ -88,6 +90,11 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 - Top floorplan: the power grid's halo over the tiles is 0.9 um, so that every VDD strap over a
   tile reaches the spine's lowest rail; with 1.0 um 66 of 160 stopped one rail short and the first
   top of `f7b91de` dropped 1.95% on VDD against its 1.8% share (runs/release-1.3.rst).
+- Top flow, ECO stage: a round whose routed and extracted result leaves the port registers within
+  28 ps of their mean (`eco_port_accept`) ends the rounds; the 25 ps window still decides which
+  taps and registers move. On the first top of `f7b91de` sign-off read 26.0 ps where the stage
+  read 25.9 ps, and on the build of `87f017d` both read 27.0 ps after one round, where the 25 ps
+  window had asked for further whole-die rounds of about 35 minutes each (runs/release-1.3.rst).
 - `make check-tile-lockstep` compares the tile with release 1.2's tile carrying the aligner and
   merge queue repairs (`make tile-repairs-patch`); `make check-changed-logic` names the repaired
   tracker's width logic in its four width mutants.
@@ -112,7 +119,9 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 - Top flow: the tree stage trims single trunk taps whose port registers lie more than 20 ps from
   the mean, the route stage repairs the lane input registers' hold with 10 ps more margin, and
   the ECO stage's hold allowance at the tiles' clock pins is 20 ps, from release 1.2's measured
-  17.5 ps (runs/top-closing-loop.rst). None of this is yet measured on a routed top.
+  17.5 ps (runs/top-closing-loop.rst). On the build of `87f017d` the tree stage kept its one tap
+  beyond 20 ps, the repair stage and the ECO stage each took one round, and the views' optimism
+  into the tiles measured 14.7 ps against the 20 ps allowed (runs/release-1.3.rst).
 - Target table: power below release 1.2's, changes reported against release 1.2 with the routed
   utilization. `make unit-table` and `make unit-picture` give the tile by unit.
 
@@ -173,34 +182,34 @@ Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7
 off at both levels. Release 1.2's are those of its closing run at `9b9bc55` (runs/release-1.2.rst,
 Closing run), which rebuilt the record build's figures exactly (the tile of `60ecacc` and the top
 with the ECO stage of `e178644`, section Sign-off of the second build); release 1.0's are in the
-records that the release 1.1 column names. The release 1.3 column gives what is measured so far: the bench figures on the repaired RTL frozen at `f7b91de` (runs/repairs-1.3.rst), the layout figures on the tile of `90bf323` before the repairs (runs/release-1.3.rst) unless a row says otherwise.
+records that the release 1.1 column names. The release 1.3 column gives the build of `87f017d` from an empty `build/`, on the RTL frozen at `92308da`: sign-off of both levels with `--record`, and the project's checks on the same databases (runs/release-1.3.rst, sections Third top to Tile sign-off of the rebuilt tile), unless a row says otherwise.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 so far | Source |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 (build of `87f017d`) | Source |
 |---|---|---|---|---|---|
-| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | setup +54.8 ps SS, hold +8.8 ps FF, both modes (tile of `f7b91de`) | runs/release-1.2.rst, runs/release-1.3.rst |
-| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | after the repair stage, in the flow's timing: setup +20.6 ps SS, hold +0.9 ps FF; not signed off (top of `f7b91de`) | runs/release-1.2.rst, Sign-off of the second build |
-| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 (bench, RTL of `90bf323`) | bench run `workload` |
+| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | setup +54.8 ps SS, hold +8.8 ps FF, both modes | runs/release-1.2.rst, runs/release-1.3.rst |
+| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | setup +36.2 ps SS, hold +4.8 ps FF (sign-off); flat +34.7 ps and +4.5 ps | runs/release-1.2.rst, runs/release-1.3.rst, Sign-off of the second build |
+| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 over the 3,014-cycle peak window | bench run `workload` |
 | Records lost | 0 | 0 | 0 | 0 | bench run `workload` |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 273 ns over `relock` and `false_lock`, every start bit of an EIEOS at 8, 16 and 32 GT/s (RTL of `f7b91de`) | bench runs `relock`, `false_lock` |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 273 ns over `relock` and `false_lock`, every start bit of an EIEOS at 8, 16 and 32 GT/s | bench runs `relock`, `false_lock` |
 | Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's with the aligner and merge queue repairs | bench, all runs; `make check-tile-lockstep` |
-| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | top RTL unchanged | `make check-timestamp` |
+| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
 | Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2 (19 of 19 mutants killed, the width mutants on the repaired tracker) | bench runs `modified`, `cxl`; `make check-changed-logic` |
 | Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | decided when every lane out of electrical idle is numbered; rows Y1 to Y3 fixed, and a new training after a link down | bench runs `width_reset`, `width_line_reset`, `retrain`; doc/design_review.rst |
-| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | 157.7 ps in the views (tile of `f7b91de`) | runs/release-1.2.rst, Tile |
-| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | not built | runs/release-1.2.rst, Sign-off of the second build |
-| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | not built | runs/release-1.2.rst |
-| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,835 (1,615 at the tree stage and 220 at route, tile of `f7b91de`) | runs/release-1.2.rst, runs/release-1.3.rst |
-| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.10 mW (5.05 in the clock): open**, above release 1.2's (tile of `f7b91de`) | runs/release-1.2.rst |
-| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run | runs/release-1.2.rst, Closing run |
-| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 32,184 synthesized, 4,995.8 um2 routed (tile of `f7b91de`; 31,366 and 4,064 um2 synthesized at `90bf323`, `make unit-table`) | runs/release-1.2.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | top RTL unchanged | runs/release-1.2.rst |
-| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | 60.5% placed, 65.8% routed, same outline; `make check-floorplan-tile` passes (tile of `f7b91de`) | `signoff/pending` |
+| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | 157.7 ps in the views | runs/release-1.2.rst, runs/release-1.3.rst, Tile |
+| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | 309.0 ps | runs/release-1.2.rst, runs/release-1.3.rst, Sign-off of the second build |
+| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | **39.8 ps at SS: open** (flat timing) | runs/release-1.2.rst, runs/release-1.3.rst |
+| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,835, top 3,306 | runs/release-1.2.rst, runs/release-1.3.rst |
+| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.23 mW (5.09 in the clock), top 125.57 mW (6.50 in its clock): open**, 2.6% and 2.0% above release 1.2's | runs/release-1.2.rst, runs/release-1.3.rst |
+| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run; the same stages by hand took 3 h 51 min of flow and 31 min of the top's sign-off after it (estimate near 4 h 35 min) | runs/release-1.2.rst, runs/release-1.3.rst, Closing run |
+| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 32,184 synthesized, 4,995.8 um2 routed | runs/release-1.2.rst, runs/release-1.3.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | 27,910 synthesized, 34,526 cells after finish, 5,459.5 um2 | runs/release-1.2.rst, runs/release-1.3.rst |
+| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | 60.5% placed, 65.8% routed, same outline; `make check-floorplan-tile` passes | `signoff/pending` |
 | Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | same floorplan | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% placed, 2.6% after the tree (tile of `90bf323`) | the tile's clock-tree stage |
-| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | tile 99.58% and 99.29% (tile of `f7b91de`) | sign-off's coverage check; runs/release-1.2.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | tile 96.7% (29 of 30 with the `modified` run's new step; survivor 27 reaches no output, runs/release-1.3.rst) and 100% in control (tile of `f7b91de`) | sign-off's mutant check; runs/release-1.2.rst |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | tile VDD 0.40%, VSS 0.38% of its 0.6% share, static with ideal supplies at its pins (tile of `f7b91de`); the top not measured | runs/release-1.2.rst, runs/release-1.3.rst |
-| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | tile 19.7 ps (tile of `f7b91de`); top 25.7 ps at SS before its first ECO round, in the flow's timing | runs/release-1.2.rst |
+| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% and top 0.0% placed; tile 2.6% after the tree (tile of `90bf323`) | the tile's clock-tree stage |
+| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | tile 99.58% and 99.29%, top 99.35% and 98.92% | sign-off's coverage check; runs/release-1.2.rst, runs/release-1.3.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | tile 29 of 30 (survivor 27 reaches no output) and 100% in control; top 30 of 30 and 16 of 20 in control (four survivors, Open items) | sign-off's mutant check; runs/release-1.2.rst, runs/release-1.3.rst |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | VDD 1.89%, VSS 1.73% at 1.25 times (both levels; top VDD 1.11%, VSS 1.00% at peak power) | runs/release-1.2.rst, runs/release-1.3.rst |
+| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | tile 19.7 ps; top 27.0 ps at SS | runs/release-1.2.rst, runs/release-1.3.rst |
 
 ## Using the repository
 
@@ -229,7 +238,7 @@ the top 108 min, of which 38 in its route stage and 32 each in one repair round 
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
 1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs, and a clean clone of
-`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
+`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. With the second set of tracker runs, a clean clone of `87f017d` passed in 2,958 s, niced beside the tile's route stage (15 passed, 0 open). Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -240,29 +249,22 @@ lists them.
 
 `signoff/pending` lists what fails. In short:
 
-- The tile of the repaired RTL (`f7b91de`) passes every sign-off check but `record`, which still
-  compares release 1.2's row; its power at the peak window is 13.10 mW against release 1.2's
-  12.89 mW, with the clock network at 5.05 mW against 4.04 mW, and the cause in the tree is not
-  found (runs/release-1.3.rst).
-- Sign-off's mutant check on that tile caught 28 of 30. Survivor 21 (a bit of lane 1's
-  modified-set parity register) is caught by a new step of the `modified` run (29 of 30 in a
-  sign-off run of the bench and mutants). Survivor 27 (the index of the aligner's marker word at lock) changed
-  no tile output in any cycle of six bench groups, and no check was added (runs/release-1.3.rst).
-- Release 1.3 is not signed off at either level. The top has not been built to GDS with its RTL
-  and flow. Its record build (both levels, then `signoff run --record`) and a closing `make
-  signoff` at its release commit are still to run.
-- `make signoff` from an empty `build/` took 5 h 45 min at release 1.2, against the 5 hours aimed
-  at: the top's route stage and its two repair and three ECO rounds each route the whole die again
-  (runs/release-1.2.rst, Closing run). With release 1.3's flow the top of `f7b91de` routed in
-  51 min with no hold miss after extraction and left the repair stage in one round (44 min); its
-  first ECO round added 75 hold buffers and did not finish in the session, so the whole run is
-  not yet timed.
-- The top's mean clock arrival is 340.9 ps at SS against the 330 ps target, and the tile's 172.6 ps
-  against 170 ps (release 1.2). Release 1.3's tile tree reads about 154 ps, estimated at the tree
-  stage on release 1.2's placement (runs/tile-clock-structure.rst).
-- The views' hold optimism into the tiles measured 17.5 ps on release 1.2's final databases, over
-  that release's 15 ps allowance; release 1.3's ECO stage allows 20 ps, which `make
-  views-optimism` must confirm on its final databases.
+- Power at the peak window is above release 1.2's at both levels on the build of `87f017d`: the
+  tile 13.23 mW against 12.89 mW, with the clock network at 5.09 mW against 4.04 mW, and the top
+  125.57 mW against 123.07 mW. The cause in the tile's tree is not found (runs/release-1.3.rst).
+- The tiles' registers are clocked 39.8 ps after the spine's at SS in flat timing, against the 30 ps
+  of the tiles' budgets (release target); flat setup and hold are met (+34.7 ps, +4.5 ps).
+- Sign-off's mutant check at the top caught 16 of 20 in control (at least 14). Survivor 93 (the
+  upstream tracker's TS1 fields taken from lanes outside the link) would show only with a lane
+  outside the link sending TS1 sets while the link equalizes, which no run does; survivors 96, 102
+  and 107 lie in tile logic (the fold count of one slot, a classifier's narrow-set test, an
+  aligner's zero-run test) that the top's draw reaches. No run was added for them. At the tile,
+  survivor 27 (the index of the aligner's marker word at lock) changed no tile output in any cycle
+  of six bench groups, and no check was added (runs/release-1.3.rst).
+- Release 1.3 has no release commit: `make signoff` from an empty `build/` has not been run on its
+  files, so the 5 hour target is measured only at release 1.2 (5 h 45 min). The build of
+  `87f017d`, run stage by stage, took 3 h 51 min of flow and 31 min of the top's sign-off after
+  it, with the top's route, one repair round and one ECO round at 2 h 33 min.
 - Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
   all-zero registers, and the aligner's 16-offset option, which no configuration builds, fails
   the bench at 32 GT/s.
@@ -272,7 +274,6 @@ lists them.
   the link included, and no run puts such a lane at another rate. A shared idle period stays
   marked while the other direction goes from L0s to Recovery, so a TS1 in that window writes L1
   although the other direction may be active again; no run covers it (runs/repairs-1.3.rst).
-- The configuration crossing's new bound of one line period is not yet timed on a routed top.
 - The patch rounds (route only changed nets) stay off; each repair and ECO round routes the whole
   die in about 36 minutes (runs/release-1.1.rst).
 - Design review rows K1 to K6 stay open. DRC runs on the windows that sign-off draws, not on the
