@@ -524,6 +524,11 @@ Sign-off of the third top
    coverage lines 99.353 %, branches 98.915 %
    mutants all 100 % (30 of 30), control 80 % (16 of 20, at least 70)
 
+``signoff run signoff/ltssm_top.toml --release -j 12 --out build/signoff/release-top`` on the
+same build then said ``SIGNOFF PASS ltssm_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults`` with the record 25 of 25 (1,648 s, beside a clean-clone CI run and the
+changed-logic check), and the same four control survivors.
+
 Sign-off's port skew (27.0 ps) equals the ECO stage's figure after its round. The 23 figures went
 to ``runs/signoff.csv`` (27,910 synthesized cells, 5,459.5 um2, 444,539 um of wire). The worst
 drop now lies inside tiles 2 and 0, at 1.11% and 1.00% of the top's 1.8% share.
@@ -549,6 +554,11 @@ The checks that read the build, each on this build's final databases and sign-of
    make views-optimism                                          PASS: into the tiles up to 14.7 ps against 20 ps
    make scan-shift                                              PASS
    make clock-census-tile clock-census-top                      PASS: tile 1,835 hold buffers, top 3,306
+   make check-timestamp                                         PASS: 3 register stages to every bit of all 8 tiles
+   make check-changed-logic                                     PASS: 26 of 26 mutants killed, 3 of 3 new runs fail on release 1.1
+   make check-targets                                           FAIL: 51 targets, 3 failed (tiles' registers 39.8 ps
+                                                                after the spine's; tile and top power above release
+                                                                1.2's), 1 not run (make signoff from an empty build/)
 
 The configuration crossing's worst path from ``fabric_clk`` to ``line_clk``,
 ``u_register_block/config_held[30]_reg`` to ``u_line_control/received[30]_reg``, arrives at

@@ -26,9 +26,9 @@ trackers' states (an EIOS in the word of a rising `lane_eidle`, a lane outside t
 outside equalization, two L0s periods at once; runs/repairs-1.3.rst). On the build of `87f017d`
 (runs/release-1.3.rst, sections Third top, Sign-off of the third top and Tile sign-off of the
 rebuilt tile), `signoff run --record` said SIGNOFF PASS at the tile (27 passed) and at the top
-(29 passed) and wrote both rows of `runs/signoff.csv`, and `signoff run --release` said SIGNOFF
-PASS at the tile with the record compared (runs/runs.csv, rows record-1.3-tile-rebuilt,
-record-1.3-top and release-1.3-top). Open against the release's own targets: power at the peak
+(29 passed) and wrote both rows of `runs/signoff.csv`, and `signoff run --release` then said SIGNOFF
+PASS at both levels with the record compared (runs/runs.csv, rows record-1.3-tile-rebuilt,
+record-1.3-top, release-1.3-tile-rebuilt and release-1.3-top). Open against the release's own targets: power at the peak
 window at both levels above release 1.2's, and the tiles' registers 39.8 ps after the spine's
 against 30 ps (Open items).
 
@@ -90,6 +90,11 @@ testbench and model, which this release changed. The RTL is frozen again on rele
 - Top floorplan: the power grid's halo over the tiles is 0.9 um, so that every VDD strap over a
   tile reaches the spine's lowest rail; with 1.0 um 66 of 160 stopped one rail short and the first
   top of `f7b91de` dropped 1.95% on VDD against its 1.8% share (runs/release-1.3.rst).
+- Build: the repairs went into a rebuild of the top from synthesis (the tile's RTL and layout are
+  unchanged by them), not into an ECO, so release 1.3 has no ECO script or patch of its own. The
+  tile's hold ECO on a routed database (`make eco-tile`, `flow/eco.tcl`) stays in the tree outside
+  the build and CI; its only record is from before release 1.0 (runs/tile-hold-eco.rst,
+  commit `35b90f3`), where the stage did not complete, and it has not run since.
 - Top flow, ECO stage: a round whose routed and extracted result leaves the port registers within
   28 ps of their mean (`eco_port_accept`) ends the rounds; the 25 ps window still decides which
   taps and registers move. On the first top of `f7b91de` sign-off read 26.0 ps where the stage
@@ -193,7 +198,7 @@ records that the release 1.1 column names. The release 1.3 column gives the buil
 | Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 273 ns over `relock` and `false_lock`, every start bit of an EIEOS at 8, 16 and 32 GT/s | bench runs `relock`, `false_lock` |
 | Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's with the aligner and merge queue repairs | bench, all runs; `make check-tile-lockstep` |
 | Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
-| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2 (19 of 19 mutants killed, the width mutants on the repaired tracker) | bench runs `modified`, `cxl`; `make check-changed-logic` |
+| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2; `make check-changed-logic` kills 26 of 26 mutants of the changed logic, the repaired trackers' among them, and 3 of 3 new runs fail on release 1.1 | bench runs `modified`, `cxl`; `make check-changed-logic` |
 | Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | decided when every lane out of electrical idle is numbered; rows Y1 to Y3 fixed, and a new training after a link down | bench runs `width_reset`, `width_line_reset`, `retrain`; doc/design_review.rst |
 | Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | 157.7 ps in the views | runs/release-1.2.rst, runs/release-1.3.rst, Tile |
 | Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | 309.0 ps | runs/release-1.2.rst, runs/release-1.3.rst, Sign-off of the second build |
