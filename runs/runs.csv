@@ -121,3 +121,4 @@ record-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --record -j 
 checks-1.3-top-87f017d,ltssm_top,final,34.7,0.0,4.5,,,,on that build: check-floorplan-tile/top and check-bumps PASS; check-views tile 26/26 and top 25/25; check-pin-tables PASS; flat-timing PASS (tiles' registers 39.8 ps after the spine's at SS); fabric_clk to line_clk worst slack 836.5 ps at SS; views-optimism PASS (into the tiles up to 14.7 ps against 20); scan-shift PASS; clock census both levels PASS (hold buffers tile 1835 top 3306); check-timestamp PASS
 release-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,signoff run --release -j 3 on the tile of the build of 87f017d: SIGNOFF PASS 28 passed; record 23 of 23; 2478 s
 release-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --release -j 12 on the top of the build of 87f017d: SIGNOFF PASS 30 passed; record 25 of 25; 1648 s; make check-changed-logic PASS 26 of 26 and 3 of 3; make check-targets FAIL 3 of 51 (tile offset 39.8 ps; tile and top power above release 1.2's) and 1 not run (make signoff)
+ci-clean-clone-6d7105c,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the top's --release sign-off run and the changed-logic check: 15 passed and 0 open in 3166 s
