@@ -501,9 +501,8 @@ The ECO stage now ends its rounds once the routed and extracted result leaves th
 within 28 ps of their mean (``eco_port_accept`` in ``flow/eco_top.tcl``); its 25 ps window still
 decides which taps and registers move. On the first top sign-off read 26.0 ps where the stage
 read 25.9 ps after the same round. An earlier build of the same RTL and flow files but for this
-setting, in a session whose runs were ended before it finished, read the same first round (115
-changed cells, 27.0 ps), ran a second whole-die round of 2,115 s for a spread of 26.4 ps, and was
-in its third when its runs ended; none of its results was kept.
+setting read the same first round (115 changed cells, 27.0 ps), ran a second whole-die round of
+2,115 s for a spread of 26.4 ps, and was stopped in its third; none of its results was kept.
 
 Sign-off of the third top
 -------------------------
