@@ -564,6 +564,46 @@ The configuration crossing's worst path from ``fabric_clk`` to ``line_clk``,
 131.3 ps and meets the one-line-period bound with 836.5 ps to spare at SS (flat timing's
 ``func.SS.fabric_to_line.txt``).
 
+The target table check (``make check-targets``) on the same build's databases and sign-off
+results, its verdicts as printed (the table's routed figures are in its INFO lines: tile routed
+utilization 65.83%; the tile's clock network takes 5.09 mW of its 13.23 mW, sign-off's
+``clock_power_mw``):
+
+.. code-block:: text
+
+   PASS    relock after the first exit set at a new rate: 273 ns
+   PASS    sustained record rate of the peak workload: 1
+   PASS    records lost while record_ready is high: 0
+   PASS    tile utilization: 60.5%
+   PASS    tile core aspect, width to height: 1.20
+   PASS    tile SLVT share of cells: 0.0%
+   PASS    top channels between tiles: 5.67 um
+   PASS    top SLVT share of cells: 0.0%
+   PASS    timestamp register stages to every tile: 3
+   PASS    static IR drop on VDD of both levels at 1.25 times peak power: 1.888%
+   PASS    static IR drop on VSS of both levels at 1.25 times peak power: 1.725%
+   PASS    ltssm_tile port registers around their mean clock arrival: 19.7 ps
+   PASS    ltssm_top port registers around their mean clock arrival: 27 ps
+   PASS    flat setup slack, every mode and corner: 34.7 ps
+   PASS    flat hold slack, every mode and corner: 4.5 ps
+   FAIL    tile registers' mean clock arrival against the spine's: 39.8 ps
+   PASS    ltssm_top mean clock arrival at SS: 309 ps
+   PASS    ltssm_tile mean clock arrival at SS, from its clock pin: 157.74 ps
+   PASS    ltssm_tile hold buffers (cells named hold<N>): 1835
+   PASS    ltssm_top hold buffers (cells named hold<N>): 3306
+   FAIL    ltssm_tile power at the peak window: 13.2266 mW, saving -0.3356 mW (-2.6%)
+   FAIL    ltssm_top power at the peak window: 125.5726 mW, saving -2.5048 mW (-2.0%)
+   PASS    ltssm_tile bench coverage of lines: 99.58%
+   PASS    ltssm_tile bench coverage of branches: 99.29%
+   PASS    ltssm_tile synthesized cells: 32184
+   PASS    ltssm_top bench coverage of lines: 99.35%
+   PASS    ltssm_top bench coverage of branches: 98.92%
+   PASS    ltssm_top synthesized cells: 27910
+   PASS    mutants of the changed logic killed, new bench runs failing on release 1.1: 26 of 26 mutants killed, 3 of 3 new runs fail on release 1.1
+   PASS    views' hold optimism within the ECO allowance and the repair derate: into tiles up to 14.7 ps against the allowance 20.0 ps
+   NOT RUN make signoff from an empty build/: -
+   FAIL (51 targets, 3 failed, 1 not run)
+
 Tile sign-off of the rebuilt tile
 ---------------------------------
 
