@@ -123,3 +123,4 @@ release-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,signoff run -
 release-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --release -j 12 on the top of the build of 87f017d: SIGNOFF PASS 30 passed; record 25 of 25; 1648 s; make check-changed-logic PASS 26 of 26 and 3 of 3; make check-targets FAIL 3 of 51 (tile offset 39.8 ps; tile and top power above release 1.2's) and 1 not run (make signoff)
 ci-clean-clone-6d7105c,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the top's --release sign-off run and the changed-logic check: 15 passed and 0 open in 3166 s
 targets-1.3-87f017d,both,final,,,,,,,make check-targets on the build of 87f017d: FAIL 3 of 51 (tiles' registers 39.8 ps after the spine's; tile power 13.227 mW with 5.09 mW in its clock; top 125.573 mW) and 1 not run (make signoff); relock 273 ns; record rate 1.000 and 0 lost; tile 60.5% placed and 65.83% routed; SLVT 0.0% at both levels; IR VDD 1.888% VSS 1.725% at 1.25 times; port skew tile 19.7 ps top 27.0 ps; mean arrival tile 157.74 ps (views) top 309.0 ps; coverage tile 99.58/99.29% top 99.35/98.92%
+ci-clean-clone-1c92640,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1805 s (top-function 781 s); over the 20 minutes aimed at

@@ -245,7 +245,7 @@ the top 108 min, of which 38 in its route stage and 32 each in one repair round 
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
 1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs, and a clean clone of
-`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. With the second set of tracker runs, clean clones of `87f017d` and `6d7105c` passed in 2,958 s and 3,166 s, niced beside the tile's route stage and beside the top's `--release` sign-off run (15 passed, 0 open); an idle machine has not timed them. Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
+`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. With the second set of tracker runs, clean clones of `87f017d` and `6d7105c` passed in 2,958 s and 3,166 s, niced beside the tile's route stage and beside the top's `--release` sign-off run (15 passed, 0 open), and a clean clone of `1c92640` passed in 1,805 s on an otherwise idle machine (15 passed, 0 open; the top's function checks 781 s, the changed-logic and lockstep checks beside them), ten minutes over the 20 minutes aimed at. Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
