@@ -271,6 +271,8 @@ lists them.
 - `make signoff` from an empty `build/` has not been run at release 1.3's commit, so the 5 hour target is measured only at release 1.2 (5 h 45 min). The build of
   `87f017d`, run stage by stage, took 3 h 51 min of flow and 31 min of the top's sign-off after
   it, with the top's route, one repair round and one ECO round at 2 h 33 min.
+- `.ci/run` on a clean clone takes 1,805 s on an idle machine (`1c92640`), over the 20 minutes
+  aimed at; the top's function checks (bench, coverage and mutants) take 781 s of it.
 - Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
   all-zero registers, and the aligner's 16-offset option, which no configuration builds, fails
   the bench at 32 GT/s.
