@@ -60,6 +60,11 @@ module link_tracker
   logic        all_idle;
   logic        report_rate_valid;
   logic [2:0]  report_rate;
+  logic        any_rate_valid;
+  logic [2:0]  any_rate;
+  logic        link_rate_valid;
+  logic [2:0]  link_lane_rate;
+  logic        training;
   logic        fast_ts1_any;
   logic [1:0]  fast_ts1_ec;
   logic        fast_coded_any;
@@ -149,8 +154,10 @@ module link_tracker
     logic        is_ts2;
     logic        ts_fields;
     logic        rate_found;
+    logic        link_rate_found;
     logic        fast_found;
     logic [2:0]  first_rate;
+    logic [2:0]  first_link_rate;
     logic [1:0]  first_fast_ec;
     logic [15:0] pad_ts;
     logic [15:0] pad_number_ts;
@@ -170,9 +177,11 @@ module link_tracker
     logic [1:0]  first_coded_ec;
 
     rate_found = 1'b0;
+    link_rate_found = 1'b0;
     fast_found = 1'b0;
     coded_found = 1'b0;
     first_rate = '0;
+    first_link_rate = '0;
     first_fast_ec = '0;
     first_coded_ec = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -202,10 +211,15 @@ module link_tracker
       ts2_with_lane[lane] = is_ts2 && fields_valid_q[lane]
         && lane_number_q[5*lane +: 5] != LANE_NUMBER_PAD;
 
-      // lowest lane wins, so scan downwards
+      // lowest lane wins, so scan downwards: of every lane for Detect, Polling and
+      // Configuration, and of the link's lanes for the states after Configuration
       if (is_ts1 || is_ts2) begin
         rate_found = 1'b1;
         first_rate = rate;
+      end
+      if ((is_ts1 || is_ts2) && in_link) begin
+        link_rate_found = 1'b1;
+        first_link_rate = rate;
       end
       if (fast_ts1[lane]) begin
         fast_found = 1'b1;
@@ -229,7 +243,8 @@ module link_tracker
       eios_any <= 1'b0;
       fts_any <= 1'b0;
       all_idle <= 1'b0;
-      report_rate_valid <= 1'b0;
+      any_rate_valid <= 1'b0;
+      link_rate_valid <= 1'b0;
       fast_ts1_any <= 1'b0;
       fast_coded_any <= 1'b0;
       ts1_fields <= '0;
@@ -248,7 +263,8 @@ module link_tracker
       eios_any <= |eios;
       fts_any <= |fts;
       all_idle <= &idle_q;
-      report_rate_valid <= rate_found;
+      any_rate_valid <= rate_found;
+      link_rate_valid <= link_rate_found;
       fast_ts1_any <= fast_found;
       fast_coded_any <= coded_found;
       ts1_fields <= ts1_with_fields;
@@ -256,7 +272,8 @@ module link_tracker
       lane_idle <= idle_q;
       link_ts_lanes <= link_ts;
     end
-    report_rate <= first_rate;
+    any_rate <= first_rate;
+    link_lane_rate <= first_link_rate;
     fast_ts1_ec <= first_fast_ec;
     fast_coded_ec <= first_coded_ec;
     ts1_ec <= ec_q;
@@ -287,6 +304,10 @@ module link_tracker
   assign entering_eq = phase_zero_allowed ? fast_ts1_any : fast_coded_any;
   assign entering_eq_ec = phase_zero_allowed ? fast_ts1_ec : fast_coded_ec;
 
+  // The link rate comes from the reports that count in the state, as the table's rows do
+  assign training = state == LINK_DETECT || state == LINK_POLLING || state == LINK_CONFIGURATION;
+  assign report_rate_valid = training ? any_rate_valid : link_rate_valid;
+  assign report_rate = training ? any_rate : link_lane_rate;
   assign rate_change = report_rate_valid && report_rate != link_rate;
   assign eq_pending_now = eq_pending
     || (state == LINK_RECOVERY && rate_change && report_rate >= RATE_8G);
@@ -492,15 +513,10 @@ module link_tracker
     end
   end
 
-  always_ff @(posedge line_clk) begin
-    if (reset) begin
-      width <= '0;
-      reversed <= 1'b0;
-    end else begin
-      width <= width_now;
-      reversed <= reversed_now;
-    end
-  end
+  // Taken from the mask register itself, so that the width, reversal and mask read together
+  // in any cycle belong together
+  assign width = width_now;
+  assign reversed = reversed_now;
 
   // Build the record payload
   always_comb begin
