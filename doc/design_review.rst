@@ -398,9 +398,9 @@ the bench run or flow run that covers it. Bench runs are named by their ``+test=
      - medium
      - Fixed. In L0, L0s, L1, Recovery and Recovery equalization the TS1 and TS2 reports count
        only from the link's lanes, those that have reported a TS with a link number since the
-       tracker last entered Detect, Polling or Configuration. A lane outside the link only holds
-       the width open.
-     - ``lane_outside_link``
+       tracker last entered Detect, Polling or Configuration, and the link rate and a pending
+       equalization come from the same reports. A lane outside the link only holds the width open.
+     - ``lane_outside_link``, ``rate_outside_link``
    * - Z6
      - A TS1 with EC 00b is read as phase 0 at 8 GT/s and above, but the base specification sets EC
        to 00b in every state other than Recovery.Equalization and Loopback. In the downstream

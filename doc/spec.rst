@@ -715,8 +715,8 @@ writes L1 on that TS1 and Recovery on its next TS1 or TS2. A direction that leav
 sets writes L0, so two L0s periods at the same time read as L0s in both directions.
 
 Where several lanes report in one cycle, the lowest-numbered lane whose report satisfies a
-condition supplies EC and the rate. The link rate is the rate of the lowest-numbered lane that
-reports a TS1 or TS2 in the cycle. When it changes while the tracker is in Recovery and the new
+condition supplies EC and the rate. The link rate is the rate of the lowest-numbered lane whose
+TS1 or TS2 report counts in the cycle. When it changes while the tracker is in Recovery and the new
 rate is 8 GT/s or above, an equalization becomes pending, and the set that shows the new rate can
 itself enter Recovery equalization in the same cycle. Entering Recovery equalization or L0 clears
 the pending equalization.
