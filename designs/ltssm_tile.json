@@ -57,14 +57,14 @@
       "+test=training,cxl,retrain,lane_outside_link",
       "+test=skp",
       "+test=relock,false_lock",
-      "+test=burst",
+      "+test=burst,rate_outside_link",
       "+test=power,l0s_idle_word,shared_l0s",
       "+test=registers",
       "+test=line_reset,width_reset,width_line_reset,eq_exit",
       "+test=backpressure,fold_count",
       "+test=polarity",
       "+test=fields,modified",
-      "+test=status"
+      "+test=status,width_snapshot"
     ]
   },
   "spec": "doc/spec.rst",
