@@ -124,3 +124,6 @@ release-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --release -
 ci-clean-clone-6d7105c,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the top's --release sign-off run and the changed-logic check: 15 passed and 0 open in 3166 s
 targets-1.3-87f017d,both,final,,,,,,,make check-targets on the build of 87f017d: FAIL 3 of 51 (tiles' registers 39.8 ps after the spine's; tile power 13.227 mW with 5.09 mW in its clock; top 125.573 mW) and 1 not run (make signoff); relock 273 ns; record rate 1.000 and 0 lost; tile 60.5% placed and 65.83% routed; SLVT 0.0% at both levels; IR VDD 1.888% VSS 1.725% at 1.25 times; port skew tile 19.7 ps top 27.0 ps; mean arrival tile 157.74 ps (views) top 309.0 ps; coverage tile 99.58/99.29% top 99.35/98.92%
 ci-clean-clone-1c92640,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1805 s (top-function 781 s); over the 20 minutes aimed at
+repairs-1.4-bench,ltssm_top,rtl,,,,,,,RTL frozen at 95d9a03: bench runs rate_outside_link and width_snapshot fail on the tracker of bef1276 (53 errors; 12 inconsistent reads of 304) and pass on the repaired one; signoff --only design,bench: design 14 of 14 and bench 16 of 16; make check-changed-logic PASS 27 of 27 and 3 of 3 (rate_from_every_lane killed by rate_outside_link)
+record-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile of the build of 87f017d (RTL and layout unchanged) with the bench of 2fd25db: signoff run --record -j 3: SIGNOFF PASS 27 passed in 2411 s; runs/signoff.csv unchanged; mutants 29 of 30 (survivor 27); coverage 99.58%/99.29%
+release-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,signoff run --release -j 3 on the same tile: SIGNOFF PASS 28 passed; record 23 of 23; 1890 s; power 13.227 mW (clock 5.09 mW)
