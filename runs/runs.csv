@@ -127,3 +127,7 @@ ci-clean-clone-1c92640,both,ci,,,,,,,clean clone with an empty HOME and the defa
 repairs-1.4-bench,ltssm_top,rtl,,,,,,,RTL frozen at 95d9a03: bench runs rate_outside_link and width_snapshot fail on the tracker of bef1276 (53 errors; 12 inconsistent reads of 304) and pass on the repaired one; signoff --only design,bench: design 14 of 14 and bench 16 of 16; make check-changed-logic PASS 27 of 27 and 3 of 3 (rate_from_every_lane killed by rate_outside_link)
 record-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile of the build of 87f017d (RTL and layout unchanged) with the bench of 2fd25db: signoff run --record -j 3: SIGNOFF PASS 27 passed in 2411 s; runs/signoff.csv unchanged; mutants 29 of 30 (survivor 27); coverage 99.58%/99.29%
 release-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,signoff run --release -j 3 on the same tile: SIGNOFF PASS 28 passed; record 23 of 23; 1890 s; power 13.227 mW (clock 5.09 mW)
+top-1.4-build,ltssm_top,final,18.1,0.0,3.9,0,0,5485.7,RTL frozen at 95d9a03: make finish-top views-top on the tile of the build of 87f017d; synth 28112 cells (27918 at bef1276 with the same flow); route 2817 s; repair 4760 s in two rounds (31 and 45 hold buffers); ECO 2511 s in one round (93 hold buffers; port registers 23.3 ps from the mean); 34854 cells after finish; 2 h 57 min in all
+record-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --record -j 12 on that build: SIGNOFF PASS 29 passed in 1460 s; port skew 23.3 ps; mean arrival 302.7 ps at SS; IR VDD 1.110% VSS 1.000%; power 125.557 mW (clock 6.46 mW); coverage 99.36%/98.92%; mutants 30 of 30 and 16 of 20 in control (survivors 93 96 102 107)
+targets-1.4-95d9a03,both,final,,,,,,,make check-targets on that build: FAIL 4 of 51 (top 28104 synthesized cells against 28000; tiles' registers 41.0 ps after the spine's; tile power 13.227 mW; top 125.557 mW) and 1 not run (make signoff); flat timing PASS +19.2/+3.9 ps; views optimism 14.5 ps against 20; census tile 1835 top 3300 hold buffers; crossing 803.0 ps to spare
+release-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --release -j 12 --out build/signoff/release-top on the same build: SIGNOFF PASS 30 passed; record 25 of 25; 1385 s; the same four control survivors

@@ -29,17 +29,17 @@ ltssm_top,bench_records_folded_past_255,0
 ltssm_top,bench_records_lost,0
 ltssm_top,bench_records_per_cycle,1
 ltssm_top,bench_relock_ns,17
-ltssm_top,cell_area_um2,5459.54
+ltssm_top,cell_area_um2,5485.68
 ltssm_top,core_area_um2,87716.9
 ltssm_top,die_area_um2,89798.5
 ltssm_top,excepted_endpoints,972
 ltssm_top,exceptions,14
-ltssm_top,hold_slack_ns,0.004824
+ltssm_top,hold_slack_ns,0.003865
 ltssm_top,max_delays_ns,3.5
 ltssm_top,multicycles,19
 ltssm_top,period_ns,1
-ltssm_top,power_mw,125.573
-ltssm_top,setup_slack_ns,0.036179
-ltssm_top,synth_cells,27910
-ltssm_top,timed_endpoints,38507
-ltssm_top,wire_length_um,444539
+ltssm_top,power_mw,125.557
+ltssm_top,setup_slack_ns,0.01991
+ltssm_top,synth_cells,28104
+ltssm_top,timed_endpoints,38491
+ltssm_top,wire_length_um,448151

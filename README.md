@@ -7,10 +7,19 @@ writes a 128-bit record for every change to the trace buffer controller, one rec
 It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`) under one top
 (`ltssm_top`), with an AHB-Lite register port on a 400 MHz fabric clock.
 
-![The routed top of release 1.3's RTL (build of 87f017d), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
+![The routed top of release 1.4 (top rebuilt at 95d9a03), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.3 is signed off at commit `c325494`, on the databases of one build from an
-empty `build/` at `87f017d` (RTL frozen at `92308da`); release 1.2 is signed off at `9b9bc55`.** Release 1.2 classifies modified training sets as the
+**Status: release 1.4 is signed off at commit `REL14`, on the top rebuilt from synthesis at
+`95d9a03` (RTL frozen there) over the tile of the build of `87f017d`; release 1.3 is signed off at
+`c325494` and release 1.2 at `9b9bc55`.** Release 1.4 repairs two faults of the link trackers:
+the link rate, and with it a pending equalization, taken from a lane outside the link, and a
+status snapshot that paired a new lane mask with the old width for one cycle
+(runs/repairs-1.4.rst). On that build `signoff run --record` and then `signoff run --release` said
+SIGNOFF PASS at the tile and at the top with the record compared (runs/release-1.4.rst; runs/runs.csv
+rows record-1.4-tile, release-1.4-tile, record-1.4-top and release-1.4-top). Open against the
+release's own targets: the top's 28,104 synthesized cells against the 28,000 ceiling, power at
+the peak window at both levels above release 1.2's, and the tiles' registers 41.0 ps after the
+spine's against 30 ps (Open items). Release 1.2 classifies modified training sets as the
 base specification lays them out, reports their fields in `LANE_ALT` and the new `LANE_ALT_INFO`,
 and keeps the link width open after a line reset until every lane is numbered (review rows X1 to
 X3); one `make signoff SIGNOFF_JOBS=12` from an empty `build/` at `9b9bc55` said SIGNOFF PASS at
@@ -26,9 +35,7 @@ outside equalization, two L0s periods at once; runs/repairs-1.3.rst). On the bui
 rebuilt tile), `signoff run --record` said SIGNOFF PASS at the tile (27 passed) and at the top
 (29 passed) and wrote both rows of `runs/signoff.csv`, and `signoff run --release` then said SIGNOFF
 PASS at both levels with the record compared (runs/runs.csv, rows record-1.3-tile-rebuilt,
-record-1.3-top, release-1.3-tile-rebuilt and release-1.3-top). Open against the release's own targets: power at the peak
-window at both levels above release 1.2's, and the tiles' registers 39.8 ps after the spine's
-against 30 ps (Open items).
+record-1.3-top, release-1.3-tile-rebuilt and release-1.3-top).
 
 ## Releases
 
@@ -38,14 +45,21 @@ against 30 ps (Open items).
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 | 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
 | 1.3 | `c325494` (databases of `87f017d`) | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3; an EIOS in the word of a rising `lane_eidle` read as Detect; a lane outside the link, a TS1 with EC 00b outside equalization and two L0s periods at once, review rows Z5 to Z7) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min; the power grid's halo over the tiles 0.9 um, since with 1.0 um 66 of 160 VDD straps stopped one rail short of the spine's lowest row and the top dropped 1.95% on VDD against its 1.8% share; the top's ECO rounds end once the routed port registers lie within 28 ps of their mean, since sign-off read the stage's own figure within 0.1 ps and each further round routes the whole die again (runs/release-1.3.rst) |
+| 1.4 | `REL14` (top of `95d9a03`, tile of `87f017d`) | the link rate and a pending equalization taken from the reports that count in the state, since a lane outside the link at another rate set the rate of a link that equalized; width and reversal taken from the lane mask register itself, since a status snapshot paired a new mask with the old width for one cycle (runs/repairs-1.4.rst); the top rebuilt once from synthesis with both repairs, the tile unchanged (runs/release-1.4.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
-lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. No file
+lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. Release
+1.4's top was built at `95d9a03` in the build folder of `87f017d`, whose tile stages did not run
+again because none of their inputs changed; between `95d9a03` and `REL14` only the bench, the
+changed-logic list, the documents and the records changed, and `make signoff` has not been run at
+`REL14` itself. No file
 that the flow or sign-off reads changed between `87f017d`, whose build was signed off, and release
 1.3's commit `c325494`, except the recorded figures in `runs/signoff.csv` and the rows of
 `signoff/pending`; `make signoff` has not yet been run at `c325494` itself.
 
 ```
+git worktree add ../coquimbo-1.4 REL14
+cd ../coquimbo-1.4 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.3 c325494
 cd ../coquimbo-1.3 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.2 9b9bc55
@@ -65,6 +79,25 @@ at `9b9bc55` gave SIGNOFF PASS at both levels, with the same figures as the reco
 5 h 45 min (runs/release-1.2.rst, Closing run). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
 testbench and model, which this release changed. The RTL is frozen again on release 1.2's change
 (`make check-freeze`).
+
+### Release 1.4, changes from release 1.3
+
+- Link trackers: the link rate, and with it a pending equalization, comes from the lowest-numbered
+  lane whose TS1 or TS2 report counts in the state, that is from every lane in Detect, Polling and
+  Configuration and from the link's lanes after it (the same lanes as the table's rows). A lane
+  outside the link at another rate no longer sets the rate of a link that equalizes (run
+  `rate_outside_link`; review row Z5).
+- Link trackers: `width` and `reversed` are taken from the lane mask register itself, so a status
+  snapshot holds a width, reversal and lane mask of one cycle; `LINK_DOWN` and `LINK_UP` read
+  0x00FF0000 or the old width with mask 0 for a cycle after each decision or clear before (run
+  `width_snapshot`). The `LINK_STATE` records are unchanged.
+- Both runs fail on release 1.3's tracker and pass on the repaired one (runs/repairs-1.4.rst).
+  `make check-changed-logic` names the rate repair in a mutant (`rate_from_every_lane`, killed by
+  `rate_outside_link`). The RTL is frozen again on these repairs at `95d9a03`.
+- Build: only the top's RTL changed, so the top was rebuilt once from synthesis on the tile of the
+  build of `87f017d`, whose RTL and layout are unchanged; no ECO script or patch belongs to this
+  release. The tile's hold ECO (`make eco-tile`, `flow/eco.tcl`) stays in the tree outside the
+  build and CI, with its only record at commit `35b90f3` (runs/tile-hold-eco.rst).
 
 ### Release 1.3, changes from release 1.2
 
@@ -189,34 +222,34 @@ Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7
 off at both levels. Release 1.2's are those of its closing run at `9b9bc55` (runs/release-1.2.rst,
 Closing run), which rebuilt the record build's figures exactly (the tile of `60ecacc` and the top
 with the ECO stage of `e178644`, section Sign-off of the second build); release 1.0's are in the
-records that the release 1.1 column names. The release 1.3 column gives the build of `87f017d` from an empty `build/`, on the RTL frozen at `92308da`: sign-off of both levels with `--record`, and the project's checks on the same databases (runs/release-1.3.rst, sections Third top to Tile sign-off of the rebuilt tile, with the target table check; runs/runs.csv rows record-1.3-tile-rebuilt to targets-1.3-87f017d), unless a row says otherwise.
+records that the release 1.1 column names. The release 1.3 column gives the build of `87f017d` from an empty `build/`, on the RTL frozen at `92308da`: sign-off of both levels with `--record`, and the project's checks on the same databases (runs/release-1.3.rst, sections Third top to Tile sign-off of the rebuilt tile, with the target table check; runs/runs.csv rows record-1.3-tile-rebuilt to targets-1.3-87f017d), unless a row says otherwise. The release 1.4 column gives the top rebuilt at `95d9a03` over that build's tile, signed off at both levels with `--record`, and the project's checks on the same databases (runs/release-1.4.rst; runs/runs.csv rows record-1.4-tile to targets-1.4-95d9a03).
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 (build of `87f017d`) | Source |
-|---|---|---|---|---|---|
-| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | setup +54.8 ps SS, hold +8.8 ps FF, both modes | runs/release-1.2.rst, runs/release-1.3.rst |
-| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | setup +36.2 ps SS, hold +4.8 ps FF (sign-off); flat +34.7 ps and +4.5 ps | runs/release-1.2.rst, runs/release-1.3.rst, Sign-off of the second build |
-| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 over the 3,014-cycle peak window | bench run `workload` |
-| Records lost | 0 | 0 | 0 | 0 | bench run `workload` |
-| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 273 ns over `relock` and `false_lock`, every start bit of an EIEOS at 8, 16 and 32 GT/s | bench runs `relock`, `false_lock` |
-| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's with the aligner and merge queue repairs | bench, all runs; `make check-tile-lockstep` |
-| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
-| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2; `make check-changed-logic` kills 26 of 26 mutants of the changed logic, the repaired trackers' among them, and 3 of 3 new runs fail on release 1.1 | bench runs `modified`, `cxl`; `make check-changed-logic` |
-| Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | decided when every lane out of electrical idle is numbered; rows Y1 to Y3 fixed, and a new training after a link down | bench runs `width_reset`, `width_line_reset`, `retrain`; doc/design_review.rst |
-| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | 157.7 ps in the views | runs/release-1.2.rst, runs/release-1.3.rst, Tile |
-| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | 309.0 ps | runs/release-1.2.rst, runs/release-1.3.rst, Sign-off of the second build |
-| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | **39.8 ps at SS: open** (flat timing) | runs/release-1.2.rst, runs/release-1.3.rst |
-| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,835, top 3,306 | runs/release-1.2.rst, runs/release-1.3.rst |
-| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.23 mW (5.09 in the clock), top 125.57 mW (6.50 in its clock): open**, 2.6% and 2.0% above release 1.2's | runs/release-1.2.rst, runs/release-1.3.rst |
-| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run; the same stages by hand took 3 h 51 min of flow and 31 min of the top's sign-off after it (estimate near 4 h 35 min) | runs/release-1.2.rst, runs/release-1.3.rst, Closing run |
-| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 32,184 synthesized, 4,995.8 um2 routed | runs/release-1.2.rst, runs/release-1.3.rst |
-| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | 27,910 synthesized, 34,526 cells after finish, 5,459.5 um2 | runs/release-1.2.rst, runs/release-1.3.rst |
-| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | 60.5% placed, 65.8% routed, same outline; `make check-floorplan-tile` passes | `signoff/pending` |
-| Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | same floorplan | `make check-floorplan-top` |
-| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% and top 0.0% placed; tile 2.6% after the tree (tile of `90bf323`) | the tile's clock-tree stage |
-| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | tile 99.58% and 99.29%, top 99.35% and 98.92% | sign-off's coverage check; runs/release-1.2.rst, runs/release-1.3.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | tile 29 of 30 (survivor 27 reaches no output) and 100% in control; top 30 of 30 and 16 of 20 in control (four survivors, Open items) | sign-off's mutant check; runs/release-1.2.rst, runs/release-1.3.rst |
-| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | VDD 1.89%, VSS 1.73% at 1.25 times (both levels; top VDD 1.11%, VSS 1.00% at peak power) | runs/release-1.2.rst, runs/release-1.3.rst |
-| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | tile 19.7 ps; top 27.0 ps at SS | runs/release-1.2.rst, runs/release-1.3.rst |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 (build of `87f017d`) | Release 1.4 (top of `95d9a03`) | Source |
+|---|---|---|---|---|---|---|
+| Line clock, tile | 1.0 GHz at SS 0.63 V 100 C, hold also at FF | setup +39.2 ps SS, hold +9.2 ps FF, both modes | setup +30.1 ps SS, hold +8.7 ps FF, both modes | setup +54.8 ps SS, hold +8.8 ps FF, both modes | setup +54.8 ps SS, hold +8.8 ps FF, both modes (tile of `87f017d`) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Line clock, top | as above | setup +30.6 ps SS, hold +4.6 ps FF (sign-off); flat +29.7 ps and +3.5 ps | setup +51.7 ps SS, hold +4.9 ps FF (sign-off); flat +24.5 ps and +3.5 ps | setup +36.2 ps SS, hold +4.8 ps FF (sign-off); flat +34.7 ps and +4.5 ps | setup +19.9 ps SS, hold +3.9 ps FF (sign-off); flat +19.2 ps and +3.9 ps | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Sign-off of the second build |
+| Record stream | at least 0.98 records per cycle in the peak workload | 1.000 over the 3,014-cycle peak window | 1.000 | 1.000 over the 3,014-cycle peak window | 1.000 over the 3,014-cycle peak window | bench run `workload` |
+| Records lost | 0 | 0 | 0 | 0 | 0 | bench run `workload` |
+| Relock | within 1 us of the first exit set at a new rate | 243 ns | 243 ns | 273 ns over `relock` and `false_lock`, every start bit of an EIEOS at 8, 16 and 32 GT/s | 273 ns (as 1.3) | bench runs `relock`, `false_lock` |
+| Stamping | at most 6 cycles from the tile pin, equal on every lane | 3 cycles | 3 cycles | 3 cycles; every tile output equal to 1.2's with the aligner and merge queue repairs | 3 cycles; every tile output equal to 1.2's with the aligner and merge queue repairs | bench, all runs; `make check-tile-lockstep` |
+| Timestamp to the tiles | equal latency | 3 register stages to every bit of all 8 tiles | 3 stages (RTL of the top unchanged there) | 3 register stages to every bit of all 8 tiles | 3 register stages to every bit of all 8 tiles | `make check-timestamp` |
+| Modified training sets | classified and reported (requirements, ordered-set classifier) | not classified (review row X1) | every field of both kinds, 19 of 19 changed-logic mutants killed | as 1.2; `make check-changed-logic` kills 26 of 26 mutants of the changed logic, the repaired trackers' among them, and 3 of 3 new runs fail on release 1.1 | as 1.2; `make check-changed-logic` kills 27 of 27 mutants, the rate repair's among them, and 3 of 3 new runs fail on release 1.1 | bench runs `modified`, `cxl`; `make check-changed-logic` |
+| Width after a line reset | the link's width, mask and reversal | the lanes that found their seeds first (X2) | open (0) until every TS2 lane is numbered; rows Y1 to Y3 open | decided when every lane out of electrical idle is numbered; rows Y1 to Y3 fixed, and a new training after a link down | as 1.3; width, reversal and mask of one snapshot from one cycle (run `width_snapshot`) | bench runs `width_reset`, `width_line_reset`, `retrain`, `width_snapshot`; doc/design_review.rst |
+| Tile mean clock arrival at SS | at most 170 ps from the tile's clock pin (release target) | 160.3 ps | **172.6 ps: open** | 157.7 ps in the views | 157.7 ps in the views (tile of `87f017d`) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Tile |
+| Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | 309.0 ps | 302.7 ps | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Sign-off of the second build |
+| Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | **39.8 ps at SS: open** (flat timing) | **41.0 ps at SS: open** (flat timing) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,835, top 3,306 | tile 1,835, top 3,300 | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.23 mW (5.09 in the clock), top 125.57 mW (6.50 in its clock): open**, 2.6% and 2.0% above release 1.2's | **tile 13.23 mW (5.09 in the clock), top 125.56 mW (6.46 in its clock): open**, 2.6% and 2.0% above release 1.2's | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run; the same stages by hand took 3 h 51 min of flow and 31 min of the top's sign-off after it (estimate near 4 h 35 min) | not run; the top's stages by hand took 2 h 57 min (two repair rounds) and its sign-off 24 min, on the tile of `87f017d` | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Closing run |
+| Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 32,184 synthesized, 4,995.8 um2 routed | 32,184 synthesized, 4,995.8 um2 routed (tile of `87f017d`) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | 27,910 synthesized, 34,526 cells after finish, 5,459.5 um2 | **28,104 synthesized: open** (the tracker repairs add 194), 34,854 cells after finish, 5,485.7 um2 | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Tile utilization and aspect | 58%, about 1:1.2 | 63.9% routed, same outline | **70.5% routed, 66.3% placed: open**, same outline (1.20) | 60.5% placed, 65.8% routed, same outline; `make check-floorplan-tile` passes | as 1.3 (tile of `87f017d`) | `signoff/pending` |
+| Channels between tiles | at most 12 um | 5.67 um | 5.67 um (same floorplan) | same floorplan | same floorplan | `make check-floorplan-top` |
+| SLVT share | at most 35% | tile 3.3%, top 0.2% | tile 2.2% after the clock tree | tile 0.0% and top 0.0% placed; tile 2.6% after the tree (tile of `90bf323`) | tile 0.0% and top 0.0% placed | the tile's clock-tree stage |
+| Coverage | 90% of lines and branches at each level | tile 99.3% and 98.5%, top 98.97% and 98.14% | tile 99.31% and 98.97%, top 99.00% and 98.45% (record build) | tile 99.58% and 99.29%, top 99.35% and 98.92% | tile 99.58% and 99.29%, top 99.36% and 98.92% | sign-off's coverage check; runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 | tile 28 of 30 and 100% in control; top 100% and 100% in control (record build) | tile 29 of 30 (survivor 27 reaches no output) and 100% in control; top 30 of 30 and 16 of 20 in control (four survivors, Open items) | tile 29 of 30 (survivor 27) and 100% in control; top 30 of 30 and 16 of 20 in control (the same four survivors, Open items) | sign-off's mutant check; runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Static IR drop | 3% per rail at 1.25 times peak power | VDD 2.06%, VSS 1.59% at 1.25 times | VDD 1.84%, VSS 1.69% at 1.25 times (both levels) | VDD 1.89%, VSS 1.73% at 1.25 times (both levels; top VDD 1.11%, VSS 1.00% at peak power) | VDD 1.89%, VSS 1.73% at 1.25 times (both levels; top VDD 1.11%, VSS 1.00% at peak power) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Port-register skew | 30 ps around the mean | tile 13.8 ps; top 23.4 ps at SS | tile 15.7 ps; top 24.5 ps | tile 19.7 ps; top 27.0 ps at SS | tile 19.7 ps; top 23.5 ps at SS | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
 
 ## Using the repository
 
@@ -256,21 +289,27 @@ lists them.
 
 `signoff/pending` lists what fails. In short:
 
-- Power at the peak window is above release 1.2's at both levels on the build of `87f017d`: the
-  tile 13.23 mW against 12.89 mW, with the clock network at 5.09 mW against 4.04 mW, and the top
-  125.57 mW against 123.07 mW. The cause in the tile's tree is not found (runs/release-1.3.rst).
-- The tiles' registers are clocked 39.8 ps after the spine's at SS in flat timing, against the 30 ps
-  of the tiles' budgets (release target); flat setup and hold are met (+34.7 ps, +4.5 ps).
+- The top synthesizes to 28,104 cells against the target table's ceiling of 28,000. The tracker
+  repairs of release 1.4 add 194 cells (a second rate decode in each tracker) to release 1.3's
+  27,910. Sign-off's size check (26,937 cells without buffers and ties, bar 42,000) passes
+  (runs/release-1.4.rst).
+- Power at the peak window is above release 1.2's at both levels: the tile 13.23 mW against
+  12.89 mW, with the clock network at 5.09 mW against 4.04 mW, and the top 125.56 mW against
+  123.07 mW. The cause in the tile's tree is not found (runs/release-1.3.rst).
+- The tiles' registers are clocked 41.0 ps after the spine's at SS in flat timing, against the 30 ps
+  of the tiles' budgets (release target); flat setup and hold are met (+19.2 ps, +3.9 ps).
 - Sign-off's mutant check at the top caught 16 of 20 in control (at least 14). Survivor 93 (the
   upstream tracker's TS1 fields taken from lanes outside the link) would show only with a lane
-  outside the link sending TS1 sets while the link equalizes, which no run does; survivors 96, 102
+  outside the link sending TS1 sets in the upstream direction while the link equalizes, which no
+  run does (`rate_outside_link` puts that lane in the downstream direction); survivors 96, 102
   and 107 lie in tile logic (the fold count of one slot, a classifier's narrow-set test, an
   aligner's zero-run test) that the top's draw reaches. No run was added for them. At the tile,
   survivor 27 (the index of the aligner's marker word at lock) changed no tile output in any cycle
   of six bench groups, and no check was added (runs/release-1.3.rst).
-- `make signoff` from an empty `build/` has not been run at release 1.3's commit, so the 5 hour target is measured only at release 1.2 (5 h 45 min). The build of
-  `87f017d`, run stage by stage, took 3 h 51 min of flow and 31 min of the top's sign-off after
-  it, with the top's route, one repair round and one ECO round at 2 h 33 min.
+- `make signoff` from an empty `build/` has not been run at release 1.3's or 1.4's commit, so the
+  5 hour target is measured only at release 1.2 (5 h 45 min). The build of `87f017d`, run stage by
+  stage, took 3 h 51 min of flow and 31 min of the top's sign-off after it; release 1.4's top took
+  2 h 57 min from synthesis, with two repair rounds, and 24 min of sign-off.
 - `.ci/run` on a clean clone takes 1,805 s on an idle machine (`1c92640`), over the 20 minutes
   aimed at; the top's function checks (bench, coverage and mutants) take 781 s of it.
 - Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
@@ -278,9 +317,7 @@ lists them.
   the bench at 32 GT/s.
 - A lane out of electrical idle that is never numbered keeps the width open, and a link that goes
   down in Recovery shows Configuration, not Polling, on its next training (specification, Link
-  trackers). The link rate and a pending equalization still come from every lane, a lane outside
-  the link included, and no run puts such a lane at another rate. A shared idle period stays
-  marked while the other direction goes from L0s to Recovery, so a TS1 in that window writes L1
+  trackers). A shared idle period stays marked while the other direction goes from L0s to Recovery, so a TS1 in that window writes L1
   although the other direction may be active again; no run covers it (runs/repairs-1.3.rst).
 - The patch rounds (route only changed nets) stay off; each repair and ECO round routes the whole
   die in about 36 minutes (runs/release-1.1.rst).
