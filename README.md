@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.0 GHz as eight hardened four-lane tiles (`ltssm_tile`)
 
 ![The routed top of release 1.4 (top rebuilt at 95d9a03), M1 to M7: eight tiles in a row under the spine, the register block and output queue at the east end](runs/figures/top_routed.png)
 
-**Status: release 1.4 is signed off at commit `REL14`, on the top rebuilt from synthesis at
+**Status: release 1.4 is signed off at commit `1e15578`, on the top rebuilt from synthesis at
 `95d9a03` (RTL frozen there) over the tile of the build of `87f017d`; release 1.3 is signed off at
 `c325494` and release 1.2 at `9b9bc55`.** Release 1.4 repairs two faults of the link trackers:
 the link rate, and with it a pending equalization, taken from a lane outside the link, and a
@@ -45,20 +45,20 @@ record-1.3-top, release-1.3-tile-rebuilt and release-1.3-top).
 | 1.1 | `8eceb11` (databases of `e7e1d28`) | shorter clock trees at both levels and a hold cell that needs fewer buffers, because the 5% derates on 481 ps of latency cost the top 10,473 hold buffers (runs/clock-census-1.0.rst); the top's registers clocked up to 35 ps ahead of the tiles' instead of delayed to them, to meet 330 ps at the top; one whole-die route per repair and ECO round instead of three and two rounds, because whole-die rerouting took 4 of the 6.6 hours of `make signoff`; flat timing that counts port budgets from sign-off's registers (runs/release-1.1.rst) |
 | 1.2 | `9b9bc55` (RTL of `60ecacc`, ECO stage of `e178644`) | modified TS1 and TS2 classified by the base specification's layout (identifiers in symbols 6 and 7, parity in symbol 15), since release 1.1 took standard sets of 32 GT/s ports for modified ones and never classified real ones (review row X1); `LANE_ALT` from symbols 8 to 11 and the new `LANE_ALT_INFO` (code 5) from symbols 12 to 14, with a fifth merge slot per lane, since the 56 bits of a modified set do not fit one record; the link width decided only when every TS2 lane has a lane number, since after a line reset the trackers took the lanes that had found their seeds first as the link (X2); the ECO stage's hold allowance at the tiles' pins from 10 to 15 ps, from release 1.1's measured view optimism; the ECO stage retimes whole clock taps and bounds a leaf's load, since its moves of single registers overloaded three leaves of the first 1.2 top (runs/release-1.2.rst) |
 | 1.3 | `c325494` (databases of `87f017d`) | repairs of the aligner (a match confirmed by the next word, since the tail of an EIEOS locked lanes at 32 GT/s with the wrong polarity), the merge queue (a fold adds the records it holds), the link trackers (a new training after a link down, and the width decided from the lanes out of electrical idle, review rows Y1 to Y3; an EIOS in the word of a rising `lane_eidle` read as Detect; a lane outside the link, a TS1 with EC 00b outside equalization and two L0s periods at once, review rows Z5 to Z7) and the configuration crossing (bounded to one line period, since the held data is captured two line cycles after its request is sampled) (runs/repairs-1.3.rst); the tile back inside its 58% outline (59.5% against 66.3%) with its function otherwise unchanged, since release 1.2's growth left no room for an ECO; one upper clock tree over the tile's clock gates and ungated registers, since the tree builder's delay buffers set the tile's latency; the top's single taps trimmed and the lane inputs' hold repaired with more margin before routing, since five whole-die repair and ECO rounds took 4 h 8 min; the power grid's halo over the tiles 0.9 um, since with 1.0 um 66 of 160 VDD straps stopped one rail short of the spine's lowest row and the top dropped 1.95% on VDD against its 1.8% share; the top's ECO rounds end once the routed port registers lie within 28 ps of their mean, since sign-off read the stage's own figure within 0.1 ps and each further round routes the whole die again (runs/release-1.3.rst) |
-| 1.4 | `REL14` (top of `95d9a03`, tile of `87f017d`) | the link rate and a pending equalization taken from the reports that count in the state, since a lane outside the link at another rate set the rate of a link that equalized; width and reversal taken from the lane mask register itself, since a status snapshot paired a new mask with the old width for one cycle (runs/repairs-1.4.rst); the top rebuilt once from synthesis with both repairs, the tile unchanged (runs/release-1.4.rst) |
+| 1.4 | `1e15578` (top of `95d9a03`, tile of `87f017d`) | the link rate and a pending equalization taken from the reports that count in the state, since a lane outside the link at another rate set the rate of a link that equalized; width and reversal taken from the lane mask register itself, since a status snapshot paired a new mask with the old width for one cycle (runs/repairs-1.4.rst); the top rebuilt once from synthesis with both repairs, the tile unchanged (runs/release-1.4.rst) |
 
 To rebuild a release, check out its commit into a folder of its own beside the specification's
 lock, with `build/` empty (or a link to an empty cache folder), and run `make signoff`. Release
 1.4's top was built at `95d9a03` in the build folder of `87f017d`, whose tile stages did not run
-again because none of their inputs changed; between `95d9a03` and `REL14` only the bench, the
+again because none of their inputs changed; between `95d9a03` and `1e15578` only the bench, the
 changed-logic list, the documents and the records changed, and `make signoff` has not been run at
-`REL14` itself. No file
+`1e15578` itself. No file
 that the flow or sign-off reads changed between `87f017d`, whose build was signed off, and release
 1.3's commit `c325494`, except the recorded figures in `runs/signoff.csv` and the rows of
 `signoff/pending`; `make signoff` has not yet been run at `c325494` itself.
 
 ```
-git worktree add ../coquimbo-1.4 REL14
+git worktree add ../coquimbo-1.4 1e15578
 cd ../coquimbo-1.4 && make signoff SIGNOFF_JOBS=12
 git worktree add ../coquimbo-1.3 c325494
 cd ../coquimbo-1.3 && make signoff SIGNOFF_JOBS=12
@@ -77,7 +77,7 @@ gave SIGNOFF PASS at the tile and, before its record was written, FAIL on `recor
 release 1.0 to the same figures in 6 h 36 min (runs/signoff-clean.rst). Release 1.2's command
 at `9b9bc55` gave SIGNOFF PASS at both levels, with the same figures as the record build, in
 5 h 45 min (runs/release-1.2.rst, Closing run). The specification's lock holds the limits of both levels; from release 1.2 it no longer holds the
-testbench and model, which this release changed. The RTL is frozen again on release 1.2's change
+testbench and model, which release 1.2 changed. The RTL is frozen on release 1.4's repairs at `95d9a03`
 (`make check-freeze`).
 
 ### Release 1.4, changes from release 1.3
