@@ -131,3 +131,4 @@ top-1.4-build,ltssm_top,final,18.1,0.0,3.9,0,0,5485.7,RTL frozen at 95d9a03: mak
 record-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --record -j 12 on that build: SIGNOFF PASS 29 passed in 1460 s; port skew 23.3 ps; mean arrival 302.7 ps at SS; IR VDD 1.110% VSS 1.000%; power 125.557 mW (clock 6.46 mW); coverage 99.36%/98.92%; mutants 30 of 30 and 16 of 20 in control (survivors 93 96 102 107)
 targets-1.4-95d9a03,both,final,,,,,,,make check-targets on that build: FAIL 4 of 51 (top 28104 synthesized cells against 28000; tiles' registers 41.0 ps after the spine's; tile power 13.227 mW; top 125.557 mW) and 1 not run (make signoff); flat timing PASS +19.2/+3.9 ps; views optimism 14.5 ps against 20; census tile 1835 top 3300 hold buffers; crossing 803.0 ps to spare
 release-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --release -j 12 --out build/signoff/release-top on the same build: SIGNOFF PASS 30 passed; record 25 of 25; 1385 s; the same four control survivors
+ci-clean-clone-1e15578,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1575 s; over the 20 minutes aimed at

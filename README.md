@@ -239,7 +239,7 @@ records that the release 1.1 column names. The release 1.3 column gives the buil
 | Top mean clock arrival at SS | at most 330 ps (release target) | 309.2 ps | **340.9 ps: open** | 309.0 ps | 302.7 ps | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Sign-off of the second build |
 | Tiles' registers against the spine's | at most 30 ps later at SS (the tiles' budgets) | **42.0 ps: open** | 29.1 ps at FF, 27.6 ps at SS (flat timing) | **39.8 ps at SS: open** (flat timing) | **41.0 ps at SS: open** (flat timing) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
 | Hold buffers | tile at most 2,000, top at most 5,200 (release target) | tile 998, top 2,697 | tile 1,101, top 2,992 | tile 1,835, top 3,306 | tile 1,835, top 3,300 | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
-| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.23 mW (5.09 in the clock), top 125.57 mW (6.50 in its clock): open**, 2.6% and 2.0% above release 1.2's | **tile 13.23 mW (5.09 in the clock), top 125.56 mW (6.46 in its clock): open**, 2.6% and 2.0% above release 1.2's | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
+| Power at the peak window | below the release before (1.1 and 1.2: release 1.0's 13.57 and 131.93 mW; 1.3 and 1.4: release 1.2's 12.89 and 123.07 mW) | tile 12.09 mW (3.72 in the clock), top 116.53 mW | tile 12.89 mW (4.04 in the clock), 6.6% above release 1.1; top 123.07 mW (6.49 in its clock), 5.6% above | **tile 13.23 mW (5.09 in the clock), top 125.57 mW (6.50 in its clock): open**, 2.6% and 2.0% above release 1.2's | **tile 13.23 mW (5.09 in the clock), top 125.56 mW (6.46 in its clock): open**, 2.6% and 2.0% above release 1.2's | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
 | `make signoff` from an empty `build/` | within 5 hours at `SIGNOFF_JOBS=12` (release target) | 2 h 43 min | **5 h 45 min: open**; the top's route stage and five whole-die repair and ECO rounds take 4 h 8 min | not run; the same stages by hand took 3 h 51 min of flow and 31 min of the top's sign-off after it (estimate near 4 h 35 min) | not run; the top's stages by hand took 2 h 57 min (two repair rounds) and its sign-off 24 min, on the tile of `87f017d` | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst, Closing run |
 | Tile size | about 25,000 cells (ceiling 50,000 synthesized) | 33,053 synthesized, 34,414 routed, 4,851.6 um2 | 35,039 synthesized, 36,632 placed, 5,352.3 um2 | 32,184 synthesized, 4,995.8 um2 routed | 32,184 synthesized, 4,995.8 um2 routed (tile of `87f017d`) | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
 | Top size | about 14,000 cells of its own (ceiling 28,000 synthesized) | 26,934 synthesized, 33,008 routed, 5,294.1 um2 | 27,138 synthesized, 33,482 placed, 5,355.6 um2 | 27,910 synthesized, 34,526 cells after finish, 5,459.5 um2 | **28,104 synthesized: open** (the tracker repairs add 194), 34,854 cells after finish, 5,485.7 um2 | runs/release-1.2.rst, runs/release-1.3.rst, runs/release-1.4.rst |
@@ -278,7 +278,7 @@ the top 108 min, of which 38 in its route stage and 32 each in one repair round 
 the top's sign-off run about 20 min and the checks after it 9 min. Clean clones passed `.ci/run`
 (13 of 13 checks) with an empty HOME on 4 jobs beside the top's repair stage: commit `49de21e` in
 1,275 s and commit `8b7c520` in 1,168 s (runs/runs.csv), a clean clone of `e7e1d28` in 1,584 s beside the top's sign-off runs, and a clean clone of
-`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. With the second set of tracker runs, clean clones of `87f017d` and `6d7105c` passed in 2,958 s and 3,166 s, niced beside the tile's route stage and beside the top's `--release` sign-off run (15 passed, 0 open), and a clean clone of `1c92640` passed in 1,805 s on an otherwise idle machine (15 passed, 0 open; the top's function checks 781 s, the changed-logic and lockstep checks beside them), ten minutes over the 20 minutes aimed at. Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
+`f1652c3` in 716 s on an otherwise idle machine. With release 1.2's changed-logic check (349 s), a clean clone of `edf079b` passed in 1,309 s on an idle machine (13 passed, the floorplan check open on its listed utilization item; runs/release-1.2.rst). With that check run beside the top's function checks, a clean clone of `e178644` passed in 1,849 s on 3 jobs, niced beside the top's third ECO round and sign-off runs (13 passed, 1 open); a clean clone of `e979c9c` passed in 1,261 s on an otherwise idle machine with the default jobs (13 passed, 1 open), about a minute past the 20 minutes aimed at. With release 1.3's tile comparison beside the changed-logic check, clean clones of `6631e60` and `7b553b0` passed in 1,181 s and 1,069 s on an otherwise idle machine (15 passed, 0 open). With the repairs' bench runs, clean clones of `caf9905` and `4320833` passed in 1,615 s and 1,589 s beside the top's route and repair stages (15 passed, 0 open), over the 20 minutes aimed at; an idle machine has not timed them. With the second set of tracker runs, clean clones of `87f017d` and `6d7105c` passed in 2,958 s and 3,166 s, niced beside the tile's route stage and beside the top's `--release` sign-off run (15 passed, 0 open), and a clean clone of `1c92640` passed in 1,805 s on an otherwise idle machine (15 passed, 0 open; the top's function checks 781 s, the changed-logic and lockstep checks beside them), ten minutes over the 20 minutes aimed at. With release 1.4's two runs, a clean clone of `1e15578` passed in 1,575 s on an otherwise idle machine (15 passed, 0 open). Release 1.2's `make signoff` took 5 h 45 min: the tile 53 min, the top's flow 4 h 13 min (route 46 min, two repair rounds 85 min, three ECO rounds 117 min), the top's sign-off run 24 min and the checks after it 15 min (runs/release-1.2.rst, Closing run).
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the physical plan in
 `doc/implementation.rst`, the review of the plan in `doc/design_review.rst` and the integration
@@ -310,8 +310,8 @@ lists them.
   5 hour target is measured only at release 1.2 (5 h 45 min). The build of `87f017d`, run stage by
   stage, took 3 h 51 min of flow and 31 min of the top's sign-off after it; release 1.4's top took
   2 h 57 min from synthesis, with two repair rounds, and 24 min of sign-off.
-- `.ci/run` on a clean clone takes 1,805 s on an idle machine (`1c92640`), over the 20 minutes
-  aimed at; the top's function checks (bench, coverage and mutants) take 781 s of it.
+- `.ci/run` on a clean clone takes 1,575 s on an idle machine (`1e15578`; 1,805 s at `1c92640`),
+  over the 20 minutes aimed at.
 - Review rows Z3 and Z4 (doc/design_review.rst): `make check-tile-lockstep` starts both tiles from
   all-zero registers, and the aligner's 16-offset option, which no configuration builds, fails
   the bench at 32 GT/s.
