@@ -119,7 +119,38 @@ The configuration crossing's worst path from ``fabric_clk`` to ``line_clk``,
 177.4 ps and meets the one-line-period bound with 803.0 ps to spare at SS (flat timing's
 ``func.SS.fabric_to_line.txt``).
 
-The target table check failed on four targets, as printed:
+The target table check (``make check-targets``) passed on these targets, as printed:
+
+.. code-block:: text
+
+   check_targets: PASS    relock after the first exit set at a new rate: 273 ns
+   check_targets: PASS    sustained record rate of the peak workload: 1
+   check_targets: PASS    records lost while record_ready is high: 0
+   check_targets: PASS    tile utilization: 60.5%
+   check_targets: PASS    tile core aspect, width to height: 1.20
+   check_targets: PASS    tile SLVT share of cells: 0.0%
+   check_targets: PASS    top channels between tiles: 5.67 um
+   check_targets: PASS    top SLVT share of cells: 0.0%
+   check_targets: PASS    timestamp register stages to every tile: 3
+   check_targets: PASS    static IR drop on VDD of both levels at 1.25 times peak power: 1.888%
+   check_targets: PASS    static IR drop on VSS of both levels at 1.25 times peak power: 1.725%
+   check_targets: PASS    ltssm_tile port registers around their mean clock arrival: 19.7 ps
+   check_targets: PASS    ltssm_top port registers around their mean clock arrival: 23.5 ps
+   check_targets: PASS    flat setup slack, every mode and corner: 19.2 ps
+   check_targets: PASS    flat hold slack, every mode and corner: 3.9 ps
+   check_targets: PASS    ltssm_top mean clock arrival at SS: 302.7 ps
+   check_targets: PASS    ltssm_tile mean clock arrival at SS, from its clock pin: 157.74 ps
+   check_targets: PASS    ltssm_tile hold buffers (cells named hold<N>): 1835
+   check_targets: PASS    ltssm_top hold buffers (cells named hold<N>): 3300
+   check_targets: PASS    ltssm_tile bench coverage of lines: 99.58%
+   check_targets: PASS    ltssm_tile bench coverage of branches: 99.29%
+   check_targets: PASS    ltssm_tile synthesized cells: 32184
+   check_targets: PASS    ltssm_top bench coverage of lines: 99.36%
+   check_targets: PASS    ltssm_top bench coverage of branches: 98.92%
+   check_targets: PASS    mutants of the changed logic killed, new bench runs failing on release 1.1: 27 of 27 mutants killed, 3 of 3 new runs fail on release 1.1
+   check_targets: PASS    views' hold optimism within the ECO allowance and the repair derate: into tiles up to 14.5 ps against the allowance 20.0 ps; out of tiles at 0.89 at least 3.9 ps more pessimistic than flat
+
+It failed on four targets, as printed:
 
 .. code-block:: text
 

@@ -103,9 +103,9 @@ ci-clean-clone-6631e60,both,ci,,,,,,,clean clone with an empty HOME and the defa
 ci-clean-clone-7b553b0,both,ci,,,,,,,clean clone of 7b553b0 with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1069 s
 tile-trial-bc148d0,ltssm_tile,signoff,61.9,0.0,4.2,0,0,4914.8,tile of bc148d0 (area RTL of 90bf323 with the merge-queue repair) built 63 min on 12 route threads beside bench runs; signoff run -j 6: SIGNOFF FAIL 27 passed and record (release 1.2's row); clocks pass after the tree stage's register move (slew 27.6 ps); 64.8% routed; power 13.025 mW (clock 5.02 mW); SS mean arrival 172.5 ps with the port driver; IR 0.406%
 repairs-bench-9a7921a,both,bench,,,,,,,false_lock fold_count retrain width_line_reset fail on the RTL of 9a7921a and pass on the repaired RTL; all 12 bench groups pass on the repaired RTL; relock figure over relock and false_lock 273.0 ns
-tile-repaired-f7b91de,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,tile of the RTL frozen on the repairs: 32184 synthesized cells; route 3514 s on 12 threads; signoff run -j 4: SIGNOFF FAIL 27 passed and record (release 1.2's row); 65.8% routed; power 13.096 mW (clock 5.05 mW); views mean 157.7 ps SS; 1615 + 220 hold buffers; IR 0.402%; coverage 99.58/99.29; mutants 28 of 30 (survivors 21 and 27); with the modified run's new step 29 of 30 (signoff run --only lock,design,bench,mutants)
+tile-repaired-f7b91de,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,"tile of the RTL frozen on the repairs: 32184 synthesized cells; route 3514 s on 12 threads; signoff run -j 4: SIGNOFF FAIL 27 passed and record (release 1.2's row); 65.8% routed; power 13.096 mW (clock 5.05 mW); views mean 157.7 ps SS; 1615 + 220 hold buffers; IR 0.402%; coverage 99.58/99.29; mutants 28 of 30 (survivors 21 and 27); with the modified run's new step 29 of 30 (signoff run --only lock,design,bench,mutants)"
 ci-clean-clone-caf9905,both,ci,,,,,,,clean clone with an empty HOME and the default jobs beside the top's route stage and the tile's sign-off run: 15 passed and 0 open in 1615 s
-top-repaired-f7b91de,ltssm_top,eco,20.6,0.0,0.9,,,,top of the repaired RTL on the tile's views: route 3046 s on 12 threads with 1511 hold buffers at the route stage; extracted before repair: setup +15.7 ps SS, hold +1.0 ps FF; the repair stage found no setup or hold miss and its one round (2669 s) added 38 hold buffers for margin: setup +20.6 SS, hold +0.9 FF; ECO round 1 read FF hold -3.1 ps with the tiles' 20 ps allowance and port registers within 25.7 ps, added 75 hold buffers; its reroute, GDS and sign-off not reached
+top-repaired-f7b91de,ltssm_top,eco,20.6,0.0,0.9,,,,"top of the repaired RTL on the tile's views: route 3046 s on 12 threads with 1511 hold buffers at the route stage; extracted before repair: setup +15.7 ps SS, hold +1.0 ps FF; the repair stage found no setup or hold miss and its one round (2669 s) added 38 hold buffers for margin: setup +20.6 SS, hold +0.9 FF; ECO round 1 read FF hold -3.1 ps with the tiles' 20 ps allowance and port registers within 25.7 ps, added 75 hold buffers; its reroute, GDS and sign-off not reached"
 ci-clean-clone-4320833,both,ci,,,,,,,clean clone with an empty HOME and the default jobs beside the top's repair stage and a tile mutant run: 15 passed and 0 open in 1589 s
 record-1.3-tile,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,record build: signoff run -j 3 --record on the tile of f7b91de (the build above) beside the top's ECO stage: SIGNOFF PASS 27 passed; 21 figures written to runs/signoff.csv; mutants 29 of 30 (survivor 27); 1697 s
 release-1.3-tile,ltssm_tile,signoff,54.8,0.0,8.8,0,0,4995.8,signoff run --release -j 3 --out build/signoff/release-tile on the tile of f7b91de (record build) beside the top's ECO stage: SIGNOFF PASS 28 passed; record 23 of 23; 1339 s; mutant survivor 27 only
@@ -113,9 +113,9 @@ record-1.3-top-halo1,ltssm_top,signoff,11.5,0.0,4.5,0,0,5388.8,top of f7b91de wi
 checks-1.3-top-halo1,ltssm_top,final,12.2,0.0,4.5,,,,on that build: make flat-timing PASS (func SS +12.2/FF hold +4.5 ps; tiles' registers 39.8 ps after the spine's at SS); configuration crossing fabric_clk to line_clk worst slack 814.6 ps at SS; make views-optimism PASS (into the tiles up to 13.6 ps against 20); scan-shift PASS; clock census both levels PASS; check-targets FAIL 3 of 51 (tile offset 39.8 ps; tile and top power above release 1.2's) and make signoff not run; check-tile-lockstep and check-changed-logic PASS
 ci-clean-clone-2cb996e,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the second top's route stage and the first top's checks: 15 passed and 0 open in 2532 s
 ir-1.3-top-halo09,ltssm_top,signoff,16.6,0.0,4.0,,,,second top of f7b91de at 7dc5087 with the grid halo of 0.9 um: route 3581 s; repair 3218 s in one round; ECO 3480 s in one round (64 hold buffers); signoff run --only ir (no sign-off): PASS VDD 0.637% and VSS 0.559% against 1.8; not signed off since the trackers were repaired again
-ci-clean-clone-f981f82,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the third top's repair and ECO stages: 14 passed and 1 failed in 4114 s; changed-logic FAIL on one surviving mutant (shared_at_exit_only) of the new tracker rows, killed after shared_l0s gained a fourth part (make check-changed-logic on d24dd36: 26 of 26)
+ci-clean-clone-f981f82,both,ci,,,,,,,"clean clone with an empty HOME and the default jobs niced beside the third top's repair and ECO stages: 14 passed and 1 failed in 4114 s; changed-logic FAIL on one surviving mutant (shared_at_exit_only) of the new tracker rows, killed after shared_l0s gained a fourth part (make check-changed-logic on d24dd36: 26 of 26)"
 ci-clean-clone-87f017d,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the tile's route stage: 15 passed and 0 open in 2958 s
-record-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile rebuilt from an empty build at 87f017d (route 3532 s on 12 threads): same cell area and wire length as the recorded tile of f7b91de; signoff run --record -j 3: SIGNOFF PASS 27 passed in 2447 s; mutants 29 of 30 (survivor 27); power 13.227 mW and bench_cycles 3966 against 13.097 mW and 3971, since the bench's new top runs change the activity window
+record-1.3-tile-rebuilt,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,"tile rebuilt from an empty build at 87f017d (route 3532 s on 12 threads): same cell area and wire length as the recorded tile of f7b91de; signoff run --record -j 3: SIGNOFF PASS 27 passed in 2447 s; mutants 29 of 30 (survivor 27); power 13.227 mW and bench_cycles 3966 against 13.097 mW and 3971, since the bench's new top runs change the activity window"
 build-1.3-top-87f017d,ltssm_top,final,35.9,0.0,4.8,,,,third top: RTL of 92308da built from an empty build at 87f017d; tree 128 s (tap7 kept; 1193 hold buffers); route 3486 s (306 hold buffers); repair 2991 s in one round (37); ECO 2728 s in one round (114 hold buffers; 7 clock nets; port registers 27.0 ps; ended by the 28 ps acceptance); finish 84 s; 34526 cells
 record-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --record -j 12 on the build of 87f017d: SIGNOFF PASS 29 passed in 1859 s; port skew 27.0 ps; mean arrival 309.0 ps at SS; IR VDD 1.107% VSS 1.000%; power 125.57 mW; coverage 99.35%/98.92%; mutants 30 of 30 and 16 of 20 in control (survivors 93 96 102 107)
 checks-1.3-top-87f017d,ltssm_top,final,34.7,0.0,4.5,,,,on that build: check-floorplan-tile/top and check-bumps PASS; check-views tile 26/26 and top 25/25; check-pin-tables PASS; flat-timing PASS (tiles' registers 39.8 ps after the spine's at SS); fabric_clk to line_clk worst slack 836.5 ps at SS; views-optimism PASS (into the tiles up to 14.7 ps against 20); scan-shift PASS; clock census both levels PASS (hold buffers tile 1835 top 3306); check-timestamp PASS
@@ -124,11 +124,12 @@ release-1.3-top,ltssm_top,signoff,36.2,0.0,4.8,,0,5459.5,signoff run --release -
 ci-clean-clone-6d7105c,both,ci,,,,,,,clean clone with an empty HOME and the default jobs niced beside the top's --release sign-off run and the changed-logic check: 15 passed and 0 open in 3166 s
 targets-1.3-87f017d,both,final,,,,,,,make check-targets on the build of 87f017d: FAIL 3 of 51 (tiles' registers 39.8 ps after the spine's; tile power 13.227 mW with 5.09 mW in its clock; top 125.573 mW) and 1 not run (make signoff); relock 273 ns; record rate 1.000 and 0 lost; tile 60.5% placed and 65.83% routed; SLVT 0.0% at both levels; IR VDD 1.888% VSS 1.725% at 1.25 times; port skew tile 19.7 ps top 27.0 ps; mean arrival tile 157.74 ps (views) top 309.0 ps; coverage tile 99.58/99.29% top 99.35/98.92%
 ci-clean-clone-1c92640,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1805 s (top-function 781 s); over the 20 minutes aimed at
-repairs-1.4-bench,ltssm_top,rtl,,,,,,,RTL frozen at 95d9a03: bench runs rate_outside_link and width_snapshot fail on the tracker of bef1276 (53 errors; 12 inconsistent reads of 304) and pass on the repaired one; signoff --only design,bench: design 14 of 14 and bench 16 of 16; make check-changed-logic PASS 27 of 27 and 3 of 3 (rate_from_every_lane killed by rate_outside_link)
+repairs-1.4-bench,ltssm_top,rtl,,,,,,,"RTL frozen at 95d9a03: bench runs rate_outside_link and width_snapshot fail on the tracker of bef1276 (53 errors; 12 inconsistent reads of 304) and pass on the repaired one; signoff --only design,bench: design 14 of 14 and bench 16 of 16; make check-changed-logic PASS 27 of 27 and 3 of 3 (rate_from_every_lane killed by rate_outside_link)"
 record-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,tile of the build of 87f017d (RTL and layout unchanged) with the bench of 2fd25db: signoff run --record -j 3: SIGNOFF PASS 27 passed in 2411 s; runs/signoff.csv unchanged; mutants 29 of 30 (survivor 27); coverage 99.58%/99.29%
 release-1.4-tile,ltssm_tile,signoff,54.8,0.0,8.8,,0,4995.8,signoff run --release -j 3 on the same tile: SIGNOFF PASS 28 passed; record 23 of 23; 1890 s; power 13.227 mW (clock 5.09 mW)
 top-1.4-build,ltssm_top,final,18.1,0.0,3.9,0,0,5485.7,RTL frozen at 95d9a03: make finish-top views-top on the tile of the build of 87f017d; synth 28112 cells (27918 at bef1276 with the same flow); route 2817 s; repair 4760 s in two rounds (31 and 45 hold buffers); ECO 2511 s in one round (93 hold buffers; port registers 23.3 ps from the mean); 34854 cells after finish; 2 h 57 min in all
 record-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --record -j 12 on that build: SIGNOFF PASS 29 passed in 1460 s; port skew 23.3 ps; mean arrival 302.7 ps at SS; IR VDD 1.110% VSS 1.000%; power 125.557 mW (clock 6.46 mW); coverage 99.36%/98.92%; mutants 30 of 30 and 16 of 20 in control (survivors 93 96 102 107)
-targets-1.4-95d9a03,both,final,,,,,,,make check-targets on that build: FAIL 4 of 51 (top 28104 synthesized cells against 28000; tiles' registers 41.0 ps after the spine's; tile power 13.227 mW; top 125.557 mW) and 1 not run (make signoff); flat timing PASS +19.2/+3.9 ps; views optimism 14.5 ps against 20; census tile 1835 top 3300 hold buffers; crossing 803.0 ps to spare
+targets-1.4-95d9a03,both,final,,,,,,,"make check-targets on that build (runs/release-1.4.rst, Project checks, its PASS and FAIL lines as printed): FAIL 4 of 51 (top 28104 synthesized cells against 28000; tiles' registers 41.0 ps after the spine's; tile power 13.227 mW; top 125.557 mW) and 1 not run (make signoff); flat timing PASS +19.2/+3.9 ps; views optimism 14.5 ps against 20; census tile 1835 top 3300 hold buffers; crossing 803.0 ps to spare"
 release-1.4-top,ltssm_top,signoff,19.9,0.0,3.9,,0,5485.7,signoff run --release -j 12 --out build/signoff/release-top on the same build: SIGNOFF PASS 30 passed; record 25 of 25; 1385 s; the same four control survivors
 ci-clean-clone-1e15578,both,ci,,,,,,,clean clone with an empty HOME and the default jobs on an otherwise idle machine: 15 passed and 0 open in 1575 s; over the 20 minutes aimed at
+review-z4-1.4,ltssm_top,rtl,,,,,,,ALIGN_OFFSETS set to 16 in lane_pipeline and block_aligner of a copy of the RTL of 0412296 (Verilator at -O0): 11 of 12 bench groups fail (workload passes); first errors are records stamped 1 to 16 cycles late or with another payload; review row Z4 stays open

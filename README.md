@@ -222,7 +222,7 @@ Release 1.1's figures are those of the build in runs/release-1.1.rst (commit `e7
 off at both levels. Release 1.2's are those of its closing run at `9b9bc55` (runs/release-1.2.rst,
 Closing run), which rebuilt the record build's figures exactly (the tile of `60ecacc` and the top
 with the ECO stage of `e178644`, section Sign-off of the second build); release 1.0's are in the
-records that the release 1.1 column names. The release 1.3 column gives the build of `87f017d` from an empty `build/`, on the RTL frozen at `92308da`: sign-off of both levels with `--record`, and the project's checks on the same databases (runs/release-1.3.rst, sections Third top to Tile sign-off of the rebuilt tile, with the target table check; runs/runs.csv rows record-1.3-tile-rebuilt to targets-1.3-87f017d), unless a row says otherwise. The release 1.4 column gives the top rebuilt at `95d9a03` over that build's tile, signed off at both levels with `--record`, and the project's checks on the same databases (runs/release-1.4.rst; runs/runs.csv rows record-1.4-tile to targets-1.4-95d9a03).
+records that the release 1.1 column names. The release 1.3 column gives the build of `87f017d` from an empty `build/`, on the RTL frozen at `92308da`: sign-off of both levels with `--record`, and the project's checks on the same databases (runs/release-1.3.rst, sections Third top to Tile sign-off of the rebuilt tile, with the target table check; runs/runs.csv rows record-1.3-tile-rebuilt to targets-1.3-87f017d), unless a row says otherwise. The release 1.4 column gives the top rebuilt at `95d9a03` over that build's tile, signed off at both levels with `--record`, and the project's checks on the same databases (runs/release-1.4.rst; runs/runs.csv rows record-1.4-tile to release-1.4-top).
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 (build of `87f017d`) | Release 1.4 (top of `95d9a03`) | Source |
 |---|---|---|---|---|---|---|
